@@ -17,6 +17,8 @@
     "rtl/mbist_engine.sv",
     "rtl/rxfe_antenna.sv",
     "rtl/lte_interleave.sv",
+    "rtl/gsm_fifo.sv",
+    "rtl/gsm_power.sv",
     "rtl/gsm_merge.sv",
     "rtl/apb_slave.sv",
     "rtl/control_regs.sv",

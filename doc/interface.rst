@@ -145,8 +145,13 @@ Address         Name                Access  Reset        Contents
 0xC00+o         all partitions      WO                   write to offset o of all four; a read gives pslverr
 ==============  ==================  ======  ===========  ==================================================
 
-Any other address completes with ``pslverr`` and reads 0. While the core is in
-reset every access completes with ``pslverr`` and has no effect.
+Any other address, including POWER of a carrier at or above ``CARRIERS`` and
+the range 0x800 to 0xBFF, completes with ``pslverr`` and reads 0. A write to a
+read-only register is ignored without an error. While the core is in reset
+every access completes with ``pslverr`` and has no effect. BIST_FAIL reads 0
+until all four engines are done. An access takes 7 ``pclk`` cycles from the
+setup phase to ``pready`` (9 for a partition read), and 3 with ``pslverr``
+during a core reset.
 
 TAP user register
 -----------------
@@ -202,7 +207,7 @@ Reset                  Ports during the reset                          First cyc
 ``rst_n``              ``lte_*``, ``gsm_t*`` valid low, data zero;     outputs stay idle; I/Q dropped for 64 cycles while
                        APB accesses end with ``pslverr``;              the delay lines clear; grid discarded until
                        Update-DR ignored                               ``grid_first``; APB works once the ``pclk`` side has
-                                                                       seen the release (at most 3 ``pclk`` cycles)
+                                                                       seen the release (at most 5 ``pclk`` cycles)
 ``presetn``            ``pready`` 1, ``pslverr`` 0, ``prdata`` 0       the first access is served normally
 ``trst_n``             ``tap_tdo`` 0, request low                      the first Capture-DR and Update-DR act normally
 =====================  ==============================================  ===================================================

@@ -64,8 +64,10 @@ it. Clearing a bit in ``CARRIER_EN`` makes the carrier off at the next frame
 phase 0. The output of its last complete frame still leaves. Writing 1 to the bit
 of an active carrier changes nothing.
 
-Clearing takes at most 40 cycles, so a bench that stops the I/Q stream for 64
-cycles after the write knows the activation frame exactly.
+Carriers clear one after another, each in 13 cycles when the filterbank is
+idle and about 25 while its engine runs, so five carriers are armed within
+150 cycles of the write. A bench that stops the I/Q stream for 200 cycles
+after the write knows the activation frame exactly.
 
 I/Q input
 ~~~~~~~~~
@@ -157,7 +159,7 @@ After frame f the four branch sums are
     v_p = Σ_{q=0..11} h[4q + p] x[4f + 3 - 4q - p],  p = 0 .. 3
 
 with x[k] = 0 for k < 0. Products of a 16-bit sample part and a coefficient
-are exact, and the sums are kept at 36 bits. The four-point transform gives
+are exact, and every sum fits in 32 bits (52,548 x 2^15 < 2^31). The four-point transform gives
 
     T0 = v0 + v1 + v2 + v3
     T1 = v0 + j v1 - v2 - j v3

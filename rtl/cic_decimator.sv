@@ -1,0 +1,265 @@
+// Fourth-order CIC decimator by 8, used by the carriers in turn.
+// Each carrier keeps four integrators and four comb delays for I and for Q in
+// registers. The integrators of the carrier in hand update together from their
+// old values, and on frame phases 7, 15, 23 and 31 the newest integrator value
+// runs through a four-stage comb pipeline that handles one carrier a stage.
+module cic_decimator #(
+  parameter int CARRIERS = 4
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                test_mode,
+  input  logic                mix_valid,
+  input  logic [2:0]          mix_carrier,
+  input  logic                mix_first,
+  input  logic [4:0]          mix_phase,
+  input  logic [3:0]          mix_slot,
+  input  logic signed [17:0]  mix_i,
+  input  logic signed [17:0]  mix_q,
+  output logic                cic_valid,
+  output logic [2:0]          cic_carrier,
+  output logic                cic_first,
+  output logic [1:0]          cic_index,
+  output logic [3:0]          cic_slot,
+  output logic signed [15:0]  cic_i,
+  output logic signed [15:0]  cic_q
+);
+
+  // Parts are indexed 0 for I and 1 for Q.
+  logic [1:0][29:0] sample;
+
+  logic [CARRIERS-1:0]                  integrator_hit;
+  logic [CARRIERS-1:0]                  integrator_clk;
+  logic [CARRIERS-1:0][1:0][3:0][29:0]  integrator;
+  logic [CARRIERS-1:0]                  first_frame;
+  logic [CARRIERS-1:0]                  integrator_read;
+  logic [1:0][3:0][29:0]                integrator_old;
+  logic [1:0][3:0][29:0]                integrator_new;
+  logic                                 frame_selected;
+  logic                                 in_first_frame;
+  logic                                 comb_take;
+
+  // Comb pipeline, register k feeds comb stage k
+  logic [3:0]                           pipe_valid;
+  logic [3:0][2:0]                      pipe_carrier;
+  logic [3:0]                           pipe_first;
+  logic [3:0]                           pipe_zero;
+  logic [3:0][1:0]                      pipe_index;
+  logic [3:0][3:0]                      pipe_slot;
+  logic [3:0][1:0][29:0]                pipe_data;
+  logic [3:0]                           pipe_enable;
+  logic [3:0][2:0]                      stage_carrier;
+  logic [3:0]                           stage_first;
+  logic [3:0]                           stage_zero;
+  logic [3:0][1:0]                      stage_index;
+  logic [3:0][3:0]                      stage_slot;
+  logic [3:0][1:0][29:0]                stage_data;
+  logic [3:0]                           pipe_clk;
+
+  logic [3:0][1:0][29:0]                comb_out;
+  logic                                 output_clk;
+
+  assign sample[0] = 30'(mix_i);
+  assign sample[1] = 30'(mix_q);
+
+  // Integrators
+  // A carrier's first sample takes its state as zero, which the read select
+  // does by selecting nothing.
+  always_comb begin
+    integrator_old = '0;
+    frame_selected = 1'b0;
+    for (int c = 0; c < CARRIERS; c++) begin
+      integrator_hit[c]  = mix_valid & (mix_carrier == 3'(c));
+      integrator_read[c] = integrator_hit[c] & !mix_first;
+      integrator_old     = integrator_old | ({240{integrator_read[c]}} & integrator[c]);
+      frame_selected     = frame_selected | (integrator_hit[c] & first_frame[c]);
+    end
+  end
+
+  assign in_first_frame = mix_first | frame_selected;
+
+  for (genvar part = 0; part < 2; part++) begin : g_part
+    assign integrator_new[part][0] = integrator_old[part][0] + sample[part];
+    assign integrator_new[part][1] = integrator_old[part][1] + integrator_old[part][0];
+    assign integrator_new[part][2] = integrator_old[part][2] + integrator_old[part][1];
+    assign integrator_new[part][3] = integrator_old[part][3] + integrator_old[part][2];
+  end
+
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_integrator
+    logic [1:0][3:0][29:0] state;
+    logic                  frame_flag;
+
+    clock_gate u_integrator_gate (
+      .clk       (clk),
+      .enable    (integrator_hit[c]),
+      .test_mode (test_mode),
+      .gclk      (integrator_clk[c])
+    );
+
+    always_ff @(posedge integrator_clk[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        state      <= '0;
+        frame_flag <= 1'b0;
+      end else begin
+        state      <= integrator_new;
+        frame_flag <= mix_first | (frame_flag & (mix_phase != 5'd31));
+      end
+    end
+
+    assign integrator[c]  = state;
+    assign first_frame[c] = frame_flag;
+  end
+
+  // Comb pipeline control
+  assign comb_take = mix_valid & (mix_phase[2:0] == 3'd7);
+
+  assign pipe_enable[0] = comb_take;
+  assign pipe_enable[1] = pipe_valid[0];
+  assign pipe_enable[2] = pipe_valid[1];
+  assign pipe_enable[3] = pipe_valid[2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pipe_valid <= '0;
+      cic_valid  <= 1'b0;
+    end else begin
+      pipe_valid <= {pipe_valid[2:0], comb_take};
+      cic_valid  <= pipe_valid[3];
+    end
+  end
+
+  assign stage_carrier[0] = mix_carrier;
+  assign stage_first[0]   = in_first_frame;
+  assign stage_zero[0]    = in_first_frame & (mix_phase[4:3] == 2'd0);
+  assign stage_index[0]   = mix_phase[4:3];
+  assign stage_slot[0]    = mix_slot;
+  assign stage_data[0][0] = integrator_new[0][3];
+  assign stage_data[0][1] = integrator_new[1][3];
+
+  for (genvar k = 1; k < 4; k++) begin : g_stage_input
+    assign stage_carrier[k] = pipe_carrier[k-1];
+    assign stage_first[k]   = pipe_first[k-1];
+    assign stage_zero[k]    = pipe_zero[k-1];
+    assign stage_index[k]   = pipe_index[k-1];
+    assign stage_slot[k]    = pipe_slot[k-1];
+    assign stage_data[k]    = comb_out[k-1];
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_pipe
+    logic [2:0]       carrier;
+    logic             first;
+    logic             zero;
+    logic [1:0]       index;
+    logic [3:0]       slot;
+    logic [1:0][29:0] data;
+
+    clock_gate u_pipe_gate (
+      .clk       (clk),
+      .enable    (pipe_enable[k]),
+      .test_mode (test_mode),
+      .gclk      (pipe_clk[k])
+    );
+
+    always_ff @(posedge pipe_clk[k] or negedge rst_n) begin
+      if (!rst_n) begin
+        carrier <= '0;
+        first   <= 1'b0;
+        zero    <= 1'b0;
+        index   <= '0;
+        slot    <= '0;
+        data    <= '0;
+      end else begin
+        carrier <= stage_carrier[k];
+        first   <= stage_first[k];
+        zero    <= stage_zero[k];
+        index   <= stage_index[k];
+        slot    <= stage_slot[k];
+        data    <= stage_data[k];
+      end
+    end
+
+    assign pipe_carrier[k] = carrier;
+    assign pipe_first[k]   = first;
+    assign pipe_zero[k]    = zero;
+    assign pipe_index[k]   = index;
+    assign pipe_slot[k]    = slot;
+    assign pipe_data[k]    = data;
+  end
+
+  // Comb stages
+  // The first comb of a carrier takes its delays as zero, and overwrites them.
+  for (genvar k = 0; k < 4; k++) begin : g_comb
+    logic [CARRIERS-1:0]            hit;
+    logic [CARRIERS-1:0]            read;
+    logic [CARRIERS-1:0]            delay_clk;
+    logic [CARRIERS-1:0][1:0][29:0] delay;
+    logic [1:0][29:0]               delay_old;
+
+    for (genvar c = 0; c < CARRIERS; c++) begin : g_carrier
+      logic [1:0][29:0] value;
+
+      assign hit[c]  = pipe_valid[k] & (pipe_carrier[k] == 3'(c));
+      assign read[c] = hit[c] & !pipe_zero[k];
+
+      clock_gate u_delay_gate (
+        .clk       (clk),
+        .enable    (hit[c]),
+        .test_mode (test_mode),
+        .gclk      (delay_clk[c])
+      );
+
+      always_ff @(posedge delay_clk[c] or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= '0;
+        end else begin
+          value <= pipe_data[k];
+        end
+      end
+
+      assign delay[c] = value;
+    end
+
+    always_comb begin
+      delay_old = '0;
+      for (int c = 0; c < CARRIERS; c++) begin
+        delay_old = delay_old | ({60{read[c]}} & delay[c]);
+      end
+    end
+
+    // The last stage adds the rounding constant.
+    for (genvar part = 0; part < 2; part++) begin : g_part
+      if (k < 3) begin : g_difference
+        assign comb_out[k][part] = pipe_data[k][part] - delay_old[part];
+      end else begin : g_rounded
+        assign comb_out[k][part] = pipe_data[k][part] - delay_old[part] + 30'd8192;
+      end
+    end
+  end
+
+  // Output
+  clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (pipe_valid[3]),
+    .test_mode (test_mode),
+    .gclk      (output_clk)
+  );
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cic_carrier <= '0;
+      cic_first   <= 1'b0;
+      cic_index   <= '0;
+      cic_slot    <= '0;
+      cic_i       <= '0;
+      cic_q       <= '0;
+    end else begin
+      cic_carrier <= pipe_carrier[3];
+      cic_first   <= pipe_first[3];
+      cic_index   <= pipe_index[3];
+      cic_slot    <= pipe_slot[3];
+      cic_i       <= comb_out[3][0][29:14];
+      cic_q       <= comb_out[3][1][29:14];
+    end
+  end
+
+endmodule
