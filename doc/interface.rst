@@ -126,24 +126,76 @@ Offset          Name         Access  Reset  Contents
 Top registers (APB)
 -------------------
 
-==============  ==================  ======  ===========  ==================================================
-Address         Name                Access  Reset        Contents
-==============  ==================  ======  ===========  ==================================================
-0x000           ID                  RO      0x52584645   constant
-0x008           STATUS              mixed   0            bits 3:0 any partition flag of antenna a (RO);
-                                                         bit 8 ``grid_misaligned`` (W1C); bit 9 BIST busy,
-                                                         bit 10 BIST done, bit 11 BIST hold (RO)
-0x00C           BIST_FAIL           RO      0            fail bits, 3a + 2 : 3a for antenna a
-0x010           PRB_MASK_LO         RW      0            shadow mask, PRBs 31:0
-0x014           PRB_MASK_HI         RW      0            shadow mask, PRBs 49:32 in bits 17:0
-0x018           PRB_MASK_COMMIT     WO      none         any write commits the shadow mask; reads 0
-0x020           PRB_ACTIVE_LO       RO      0            mask in use, PRBs 31:0
-0x024           PRB_ACTIVE_HI       RO      0            mask in use, PRBs 49:32
-0x028           POWER_WINDOW        RW      8            W in bits 3:0; the window is 2^W samples
-0x100+32a+4c    POWER               RO      0            mean I^2 + Q^2 of antenna a, carrier c
-0x400+256a+o    partition a         as above             partition register at offset o
-0xC00+o         all partitions      WO                   write to offset o of all four; a read gives pslverr
-==============  ==================  ======  ===========  ==================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 8 12 48
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x52584645
+     - constant
+   * - 0x008
+     - STATUS
+     - mixed
+     - 0
+     - bits 3:0: any partition flag of antenna a (RO); bit 8: ``grid_misaligned``
+       (W1C); bit 9: BIST busy, bit 10: BIST done, bit 11: BIST hold (RO)
+   * - 0x00C
+     - BIST_FAIL
+     - RO
+     - 0
+     - fail bits, 3a + 2 : 3a for antenna a (even, odd, reorder SRAM)
+   * - 0x010
+     - PRB_MASK_LO
+     - RW
+     - 0
+     - shadow mask, PRBs 31:0
+   * - 0x014
+     - PRB_MASK_HI
+     - RW
+     - 0
+     - shadow mask, PRBs 49:32 in bits 17:0
+   * - 0x018
+     - PRB_MASK_COMMIT
+     - WO
+     -
+     - any write commits the shadow mask; reads 0
+   * - 0x020
+     - PRB_ACTIVE_LO
+     - RO
+     - 0
+     - mask in use, PRBs 31:0
+   * - 0x024
+     - PRB_ACTIVE_HI
+     - RO
+     - 0
+     - mask in use, PRBs 49:32
+   * - 0x028
+     - POWER_WINDOW
+     - RW
+     - 8
+     - W in bits 3:0; the window is 2^W samples
+   * - 0x100 + 32a + 4c
+     - POWER
+     - RO
+     - 0
+     - mean I^2 + Q^2 of antenna a, carrier c
+   * - 0x400 + 256a + o
+     - partition a
+     - as there
+     -
+     - partition register at offset o
+   * - 0xC00 + o
+     - all partitions
+     - WO
+     -
+     - write to offset o (0x00 to 0xFF) of all four; a read gives ``pslverr``
 
 Any other address, including POWER of a carrier at or above ``CARRIERS`` and
 the range 0x800 to 0xBFF, completes with ``pslverr`` and reads 0. A write to a
@@ -157,20 +209,22 @@ TAP user register
 -----------------
 
 The register is 16 bits, selected by the chip TAP's user instruction
-(``tap_sel``). Capture-DR loads it, Shift-DR moves it one place towards bit 0
-with ``tap_tdi`` entering at bit 15, and ``tap_tdo`` is bit 0. The chip's TAP
-retimes TDO to the falling edge of TCK, as IEEE 1149.1 requires of the TDO pin
-(Testing Digital Systems II, Lecture 4, section on the TAP controller).
+(``tap_sel``). It follows the data-register states of IEEE 1149.1
+(Testing Digital Systems II, Lecture 4: External Scan Techniques IEEE 1149.1:
+JTAG, the slides on the TAP controller): Capture-DR loads it in parallel,
+Shift-DR moves it one place towards bit 0 with ``tap_tdi`` entering at bit 15,
+and Update-DR takes the ``start`` bit. ``tap_tdo`` is bit 0, and the chip's TAP
+controller retimes it for the TDO pin.
 
-===========  ====================================  ====================================
-Bits         Captured                              Used at Update-DR
-===========  ====================================  ====================================
-0            ``ack``: synchronized BIST acknowledge ``start``: the BIST request level
-1            ``done``: all four engines done       ignored
-2            ``busy``: BIST running                ignored
-3            ``core_in_reset``                     ignored
-15:4         ``fail[11:0]``                        ignored
-===========  ====================================  ====================================
+=======  ==========================================  ==========================
+Bits     Captured                                    Used at Update-DR
+=======  ==========================================  ==========================
+0        ``ack``, the synchronized BIST acknowledge  ``start``, the request level
+1        ``done``, all four engines done             ignored
+2        ``busy``, BIST running                      ignored
+3        ``core_in_reset``                           ignored
+15:4     ``fail[11:0]``                              ignored
+=======  ==========================================  ==========================
 
 Update-DR is ignored while ``core_in_reset`` is set. Status bits are
 synchronized into ``tck`` and captured as they stand.

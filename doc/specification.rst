@@ -12,15 +12,15 @@ one 128-bit stream.
 
 The block is built in IHP SG13G2 at 117.5 MHz (8.51 ns) as two levels.
 
-============================  ===============  ===================  ==================
-Level                         Module           Placed               SRAMs
-============================  ===============  ===================  ==================
-Antenna partition             ``rxfe_antenna``  4 times, hardened    2 x 64x64, 1 x 512x64
-Top                           ``rxfe_top``     once                 none
-============================  ===============  ===================  ==================
+=================  ==================  ===================  ======================
+Level              Module              Placed               SRAMs
+=================  ==================  ===================  ======================
+Antenna partition  ``rxfe_antenna``    4 times, hardened    2 x 64x64, 1 x 512x64
+Top                ``rxfe_top``        once                 none
+=================  ==================  ===================  ======================
 
 The partition instances are ``u_ant0`` to ``u_ant3``, west to east. Ports and
-registers are specified in :doc:`interface`. All sample words carry I in bits
+registers are specified in the interface document. All sample words carry I in bits
 15:0 and Q in bits 31:16, both in two's complement.
 
 Antenna partition
@@ -60,8 +60,8 @@ writes zero into its 12 words of each delay-line SRAM. When that is done the
 carrier is armed, and it becomes active with the next sample of frame phase 0.
 That sample is the carrier's first: the NCO phase, the CIC state, the LMS
 weights and the LMS reference history of the carrier all start from zero with
-it. Clearing a bit in ``CARRIER_EN`` makes the carrier off at the next frame
-phase 0. The output of its last complete frame still leaves. Writing 1 to the bit
+it. Clearing a bit in ``CARRIER_EN`` turns a clearing or armed carrier off at
+once, and an active carrier at the next accepted sample of frame phase 0. The output of its last complete frame still leaves. Writing 1 to the bit
 of an active carrier changes nothing.
 
 Carriers clear one after another, each in 13 cycles when the filterbank is
@@ -76,10 +76,11 @@ I/Q input
 closer than 7 cycles to the previous one, and comes every 7.6497 cycles on
 average (15.36 Msps). A sample is accepted unless the partition is clearing its
 delay lines after a reset or is in BIST hold. A sample that is not accepted is
-dropped and counted in ``DROPPED``. A sample that arrives while the mixer still
-works on the previous one (fewer than ``CARRIERS`` + 1 cycles after it) is
-dropped and sets the sticky ``iq_overrun`` flag. Such a spacing breaks the
-input's timing and never happens at the stated rate.
+dropped and counted in ``DROPPED``. A sample that would be accepted but arrives while the mixer still
+works on the previous accepted one (fewer than ``CARRIERS`` + 1 cycles after
+it) is dropped and sets the sticky ``iq_overrun`` flag, and is not counted in
+``DROPPED``. Such a spacing breaks the input's timing and never happens at the
+stated rate. A sample is accepted two cycles after it is at the pins.
 
 NCO and mixer
 ~~~~~~~~~~~~~
@@ -168,7 +169,8 @@ are exact, and every sum fits in 32 bits (52,548 x 2^15 < 2^31). The four-point 
 so that T1.re = v0.re - v1.im - v2.re + v3.im and
 T1.im = v0.im + v1.re - v2.im - v3.re, and T3 has the opposite signs on v1 and
 v3. The outputs are y_k = (T_k + 2^14) >>> 15 per part, 16 bits each. The sum
-of |h[n]| is 52,548, so |T_k| stays below 2^30 and |y_k| is at most 18,578.
+of the coefficients' magnitudes is 52,548, so every T stays below 2^30 and
+every band output is at most 18,578 in magnitude.
 
 **Delay lines.** Samples of even index go to the even SRAM and samples of odd
 index to the odd SRAM, two to a word. The first sample of a pair is held in a
@@ -224,7 +226,8 @@ carrier's GSM output. The weights are then updated with the same r_j and e:
     w_j = sat16(w_j + ((g_j + 2^(s - 1)) >>> s)),  s = 16 + LMS_STEP
 
 per part. ``LMS_STEP`` is 4 bits a carrier (default 4). Weights and history
-are zero at the carrier's first sample. A write to ``LMS_STEP`` takes effect
+are taken as zero at the carrier's first sample. ``LMS_WEIGHT`` of a carrier
+that is enabled again shows the old weights until its first update. A write to ``LMS_STEP`` takes effect
 at the next update. One complex multiplier serves the error and the update,
 so a carrier takes eight multiply cycles. The weights are readable through
 ``LMS_WEIGHT``.
@@ -235,8 +238,12 @@ GSM output
 The canceller's samples enter an 8-entry FIFO with their carrier number and
 leave on ``gsm_out_data``, ``gsm_out_carrier`` and ``gsm_out_valid``, handshaked
 by ``gsm_out_ready`` from the top. A sample that finds the FIFO full is dropped
-and sets the sticky ``gsm_overflow`` flag. ``gsm_out_valid`` and the data hold
-until ``gsm_out_ready`` takes them.
+and sets the sticky ``gsm_overflow`` flag. The output register behind the
+FIFO drives ``gsm_out_valid``, which with the data holds until
+``gsm_out_ready`` takes them. ``gsm_out_ready`` comes from a top register and
+enters the partition without a register of its own, because it decides the
+FIFO's pop in the same cycle. In BIST hold the FIFO still takes samples, but
+none moves into the output register.
 
 Grid reorder
 ~~~~~~~~~~~~
@@ -253,12 +260,14 @@ one subcarrier every two cycles while symbol k + 1 fills the other bank. Each
 symbol therefore leaves as -300 to +300, with ``grid_out_first`` on -300 and
 ``grid_out_last`` on +300.
 
-=====================  ==============================================  ============
-Bank                   Word                                            Bits
-=====================  ==============================================  ============
-0                      0 .. 149: subcarriers +2w+1 (31:0), +2w+2 (63:32)
-1                      256 .. 405: the same for the other bank
-=====================  ==============================================  ============
+======  ============  ===================  ===================
+Bank    Words         Bits 31:0 of word w  Bits 63:32 of word w
+======  ============  ===================  ===================
+0       0 .. 149      subcarrier +2w+1     subcarrier +2w+2
+1       256 .. 405    subcarrier +2w+1     subcarrier +2w+2
+======  ============  ===================  ===================
+
+The first symbol after a core reset goes to bank 0, and the banks alternate.
 
 Timing, in cycles of ``clk``, where cycle n is the cycle in which a subcarrier
 is valid at the partition's input pins:
@@ -407,6 +416,60 @@ interleave sends no beat and the merge takes no new sample. A beat that
 ``gsm_tvalid`` already offered stays until it is accepted. The LTE symbol that
 was leaving when BIST started ends without ``lte_tlast``. ``done`` and
 ``fail[11:0]`` hold until the core reset, so the result can be read at leisure.
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is a 3:2 rectangle at 56% utilization, counting the standard
+cells after the clock tree and repair and the SRAMs over the core. The first
+synthesis at ``CARRIERS`` = 3 gave 42,708 cells (5,531 flops) and 641,300 um2,
+so the outline is derived from it:
+
+=======================================  ==============
+Item                                     Area (um2)
+=======================================  ==============
+standard cells at synthesis              641,300
+scan flops, 5,531 x 14.5 um2 more        80,200
+clock tree and repair, 15%               108,200
+SRAMs, 2 x 50,489 + 150,104              251,100
+total                                    1,080,800
+core at 56%                              1,930,000
+=======================================  ==============
+
+A 3:2 core of 1,710 x 1,140 um (1,949,000 um2) holds it, with a 10 um margin
+to the die edge. The size is about twice the planned 18,000 cells: twelve
+16 x 16 multipliers (mixer, filterbank and LMS, four each) and the per-carrier
+state in registers make up most of it, and ``CARRIERS`` moves the count by
+only about 1,700 cells a carrier.
+
+The SRAM pins all lie on one long edge on Metal2, and the macros block Metal1
+to Metal4, so the SRAMs form a column flush with the west edge, each facing
+the logic that it serves. From the south: the 512x64 (pins north), the grid
+reorder band, the odd 64x64 (pins north), the filterbank band with its
+multipliers, the even 64x64 (pins south) and the front end (NCO, mixer, CIC)
+under the north edge. The east column, about 900 um wide and full height,
+holds the LMS canceller, the GSM output, the configuration registers and BIST,
+and carries every north-south signal. No signal crosses an SRAM. Inputs are on
+the north edge above the units that take them, outputs on the south edge.
+
+Signals use Metal1 to TopMetal1. The grid has Metal1 rails, Metal5 straps that
+cross the SRAMs' Metal4 supply pins and the logic, and TopMetal1 straps, which
+are the partition's supply pins.
+
+Top outline
+~~~~~~~~~~~
+
+The four partitions stand in a row along the north, with 40 um channels and a
+40 um corridor between the die's north edge and the partitions, in which the
+antenna inputs drop into the partitions' north pins. The top's own logic lies
+in a 200 um strip along the south: APB, TAP, control registers and BIST at the
+west end, the LTE interleave and its output register at the centre, the GSM
+merge and power next to it. With 60 um margins the die is about
+4 x 1,730 + 3 x 40 + 2 x 60 = 7,160 um wide and 60 + 40 + 1,160 + 200 + 60 =
+1,520 um high.
 
 Clocks, resets and modes
 ------------------------
