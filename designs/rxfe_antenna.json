@@ -43,7 +43,13 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset",
+      "+test=cfg",
+      "+test=carrier",
+      "+test=errors",
+      "+test=framing",
+      "+test=bist"
     ]
   },
   "spec": "doc/specification.rst",

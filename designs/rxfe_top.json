@@ -75,7 +75,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=apb",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_tap",
+      "+test=reset_all +seed=1",
+      "+test=reset_all +seed=2",
+      "+test=bist",
+      "+test=backpressure",
+      "+test=misalign",
+      "+test=midtraffic",
+      "+test=latency"
     ]
   },
   "spec": "doc/specification.rst",

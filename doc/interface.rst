@@ -262,6 +262,6 @@ Reset                  Ports during the reset                          First cyc
                        APB accesses end with ``pslverr``;              the delay lines clear; grid discarded until
                        Update-DR ignored                               ``grid_first``; APB works once the ``pclk`` side has
                                                                        seen the release (at most 5 ``pclk`` cycles)
-``presetn``            ``pready`` 1, ``pslverr`` 0, ``prdata`` 0       the first access is served normally
+``presetn``            ``pready``, ``pslverr``, ``prdata`` 0           the first access is served normally
 ``trst_n``             ``tap_tdo`` 0, request low                      the first Capture-DR and Update-DR act normally
 =====================  ==============================================  ===================================================

@@ -521,8 +521,10 @@ length is 48 ``clk`` cycles (408 ns), so that the TAP register's synchronizer
 sees it (at most three ``tck`` cycles, 300 ns) and the APB side sees it and
 withdraws a pending request (at most four ``pclk`` cycles, 80 ns).
 
-``presetn`` (``pclk``) clears ``apb_slave``: ``pready`` is 1, ``pslverr`` 0 and
-``prdata`` 0. An access that the core had already performed stays done, and one
+``presetn`` (``pclk``) clears ``apb_slave``: ``pready``, ``pslverr`` and
+``prdata`` are 0. ``pready`` is high only in the cycle that ends a transfer,
+so an access whose setup phase falls while the slave's synchronizer still
+holds it in reset waits and is then served. An access that the core had already performed stays done, and one
 that it had not seen is lost. The core's registers keep their values. Its
 minimum length is 4 ``pclk`` cycles (two to reach the synchronizer's output,
 two to clear the slave).

@@ -52,7 +52,8 @@ module apb_slave (
   typedef enum logic [1:0] {
     IDLE,
     RAISE,
-    WAIT_ACKNOWLEDGE
+    WAIT_ACKNOWLEDGE,
+    DONE
   } state_t;
 
   state_t state;
@@ -60,7 +61,9 @@ module apb_slave (
   logic   complete;
   logic   failed;
 
-  assign setup    = (state == IDLE) & psel & ~penable;
+  // pready stays low outside the completing cycle, so a transfer whose setup
+  // phase fell into the reset release is taken up in its access phase.
+  assign setup    = (state == IDLE) & psel;
   assign complete = ((state == RAISE) & ~core_running) |
                     ((state == WAIT_ACKNOWLEDGE) & (synchronized_acknowledge | ~core_running));
   assign failed   = ~((state == WAIT_ACKNOWLEDGE) & synchronized_acknowledge);
@@ -68,31 +71,34 @@ module apb_slave (
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       state   <= IDLE;
-      pready  <= 1'b1;
+      pready  <= 1'b0;
       request <= 1'b0;
     end else begin
       case (state)
         IDLE: begin
           if (setup) begin
-            state  <= RAISE;
-            pready <= 1'b0;
+            state <= RAISE;
           end
         end
         RAISE: begin
           if (complete) begin
-            state  <= IDLE;
+            state  <= DONE;
             pready <= 1'b1;
           end else if (!synchronized_acknowledge) begin
             state   <= WAIT_ACKNOWLEDGE;
             request <= 1'b1;
           end
         end
-        default: begin
+        WAIT_ACKNOWLEDGE: begin
           if (complete) begin
-            state   <= IDLE;
+            state   <= DONE;
             pready  <= 1'b1;
             request <= 1'b0;
           end
+        end
+        default: begin
+          state  <= IDLE;
+          pready <= 1'b0;
         end
       endcase
     end

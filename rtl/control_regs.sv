@@ -199,7 +199,7 @@ module control_regs #(
           end
           REGION_BROADCAST: begin
             respond    = 1'b1;
-            next_error = ~write;
+            next_error = ~write | (partition != 2'd0);
           end
           default: begin
             respond    = 1'b1;
@@ -242,7 +242,7 @@ module control_regs #(
               cfg_rd[partition] <= 1'b1;
             end
           end
-          if (region == REGION_BROADCAST && write) begin
+          if (region == REGION_BROADCAST && partition == 2'd0 && write) begin
             cfg_wr <= 4'b1111;
           end
           if (respond) begin
