@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 8
 BLOCKS := rxfe_antenna rxfe_top
 
-.PHONY: all cases check-cases model-test bench function mutants early ci signoff clean
+.PHONY: all cases check-cases model-test bench mutants early ci image-antenna clean
 
 all: ci
 
@@ -35,7 +35,14 @@ early: place-antenna synth-top
 	signoff run signoff/rxfe_antenna.toml -j $(JOBS) --early build/flow/rxfe_antenna/3_place.odb --out build/signoff/early-rxfe_antenna
 	signoff run signoff/rxfe_top.toml -j $(JOBS) --early build/flow/rxfe_top/1_synth.v --out build/signoff/early-rxfe_top
 
-ci: model-test check-cases bench mutants place-antenna check-floorplan early
+ci: model-test check-cases bench mutants place-antenna check-floorplan check-floorplan-bad early
+
+# Layout picture for the README
+image-antenna: place-antenna
+	echo "read_db build/flow/rxfe_antenna/3_place.odb" > build/flow/rxfe_antenna/image.tcl
+	echo "write_def build/flow/rxfe_antenna/3_place.def" >> build/flow/rxfe_antenna/image.tcl
+	openroad -exit -no_splash build/flow/rxfe_antenna/image.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_image.py build/flow/rxfe_antenna/3_place.def doc/img/rxfe_antenna_placed.png
 
 clean:
 	rm -rf build/*

@@ -55,8 +55,9 @@ for every active carrier. The sample index within the frame is the frame phase
 slot, see `Polyphase filterbank`_.
 
 A carrier goes through four states: off, clearing, armed and active. Setting
-its bit in ``CARRIER_EN`` moves it from off to clearing, and the filterbank then
-writes zero into its 12 words of each delay-line SRAM. When that is done the
+its bit in ``CARRIER_EN`` moves it from off to clearing (a carrier that has
+just stopped waits 15 cycles first, so that its last CIC outputs have been
+written), and the filterbank then writes zero into its 12 words of each delay-line SRAM. When that is done the
 carrier is armed, and it becomes active with the next sample of frame phase 0.
 That sample is the carrier's first: the NCO phase, the CIC state, the LMS
 weights and the LMS reference history of the carrier all start from zero with
@@ -108,7 +109,10 @@ x = xi + j xq the mixer output is
 where >>> is an arithmetic shift, so the rounding is half up. Both fit in 18
 bits (at most 46,341 in magnitude). One carrier is mixed in each cycle, so a
 sample occupies the mixer for ``CARRIERS`` cycles, well inside the 7-cycle
-minimum spacing. The four 16 x 16 products are registered before the sums.
+minimum spacing. The flow's adders are ripple chains of about 0.22 ns a bit
+once placed, so each 16 x 16 product is formed as two half products and the
+sums are resolved over two cycles, low bits first. The phase accumulators
+carry between bits 11 and 12 in a second cycle for the same reason.
 
 CIC decimator
 ~~~~~~~~~~~~~

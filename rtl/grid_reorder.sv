@@ -36,19 +36,24 @@ module grid_reorder (
   localparam logic [9:0] READOUT_END = 10'd601;
 
   // Input registers
+  // BIST hold is registered here with the pins, to keep the partition-wide hold net off the SRAM
+  // control paths.
   logic [31:0] in_data;
   logic        in_valid;
   logic        in_first;
+  logic        local_hold;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_data <= '0;
       in_valid <= 1'b0;
       in_first <= 1'b0;
+      local_hold <= 1'b0;
     end else begin
       in_data <= grid_data;
       in_valid <= grid_valid;
       in_first <= grid_first;
+      local_hold <= hold;
     end
   end
 
@@ -68,7 +73,7 @@ module grid_reorder (
   logic       pair_write;
   logic       readout_start;
 
-  assign take = in_valid && !hold;
+  assign take = in_valid && !local_hold;
   assign start = take && in_first;
   assign follow = take && !in_first && synced && position != SYMBOL_END;
   assign overlong = take && !in_first && synced && position == SYMBOL_END;
@@ -128,10 +133,10 @@ module grid_reorder (
   logic       readout_load;
   logic       readout_last;
 
-  assign read_now = !hold && (readout_start || (readout_active && readout_cycle[1:0] == 2'd0 && readout_cycle <= LAST_READ));
+  assign read_now = !local_hold && (readout_start || (readout_active && readout_cycle[1:0] == 2'd0 && readout_cycle <= LAST_READ));
   assign read_addr = readout_start ? {bank, 8'd0} : {readout_bank, readout_cycle[9:2]};
   assign word_load = readout_active && readout_cycle[1:0] == 2'd2 && readout_cycle <= LAST_LOAD;
-  assign readout_load = !hold && readout_active && readout_cycle[0] && readout_cycle >= 10'd3;
+  assign readout_load = !local_hold && readout_active && readout_cycle[0] && readout_cycle >= 10'd3;
   assign readout_last = readout_cycle == READOUT_END;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -140,7 +145,7 @@ module grid_reorder (
       readout_bank <= 1'b0;
       readout_cycle <= '0;
     end else begin
-      if (hold) begin
+      if (local_hold) begin
         readout_active <= 1'b0;
       end else if (readout_start) begin
         readout_active <= 1'b1;
@@ -183,7 +188,7 @@ module grid_reorder (
   logic       data_gclk;
 
   assign write_request = pair_write || write_pending;
-  assign write_now = write_request && !read_now && !hold;
+  assign write_now = write_request && !read_now && !local_hold;
   assign write_addr = write_pending ? pending_addr : {bank, position[8:1]};
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -269,7 +274,7 @@ module grid_reorder (
   logic out_valid_next;
   logic out_gclk;
 
-  assign out_valid_next = (pass_valid && !hold) || readout_load;
+  assign out_valid_next = (pass_valid && !local_hold) || readout_load;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -278,7 +283,7 @@ module grid_reorder (
       grid_out_last <= 1'b0;
     end else begin
       grid_out_valid <= out_valid_next;
-      grid_out_first <= pass_valid && pass_first && !hold && !readout_load;
+      grid_out_first <= pass_valid && pass_first && !local_hold && !readout_load;
       grid_out_last <= readout_load && readout_last;
     end
   end

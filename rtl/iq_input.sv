@@ -35,6 +35,7 @@ module iq_input #(
 
   localparam int SPACING_WIDTH = $clog2(CARRIERS + 1);
   localparam logic [SPACING_WIDTH-1:0] MIXER_CYCLES = SPACING_WIDTH'(CARRIERS);
+  localparam logic [3:0] DRAIN_CYCLES = 4'd15;
 
   logic        pin_valid;
   logic [31:0] pin_data;
@@ -49,6 +50,9 @@ module iq_input #(
   logic [CARRIERS-1:0][1:0] state_next;
   logic [CARRIERS-1:0]      active_next;
   logic [CARRIERS-1:0]      first_next;
+  logic [CARRIERS-1:0]      stopping;
+  logic [3:0]               drain;
+  logic                     draining;
   logic                     sample_clk;
 
   // Pin registers
@@ -98,10 +102,11 @@ module iq_input #(
       state_next[c]  = state[c];
       active_next[c] = 1'b0;
       first_next[c]  = 1'b0;
+      stopping[c]    = 1'b0;
 
       case (state[c])
         OFF: begin
-          if (carrier_en[c]) begin
+          if (carrier_en[c] & !draining) begin
             state_next[c] = CLEARING;
           end
         end
@@ -127,6 +132,7 @@ module iq_input #(
           if (frame_start & !carrier_en[c]) begin
             if (accept) begin
               state_next[c] = OFF;
+              stopping[c]   = 1'b1;
             end
           end else begin
             active_next[c] = 1'b1;
@@ -145,6 +151,21 @@ module iq_input #(
   end
 
   assign carrier_state = state;
+
+  // A carrier that stops stays off until its last samples have left the mixer
+  // and the CIC, so that the clear after a quick new enable can't run ahead of
+  // their delay-line writes.
+  assign draining = drain != 4'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain <= '0;
+    end else if (|stopping) begin
+      drain <= DRAIN_CYCLES;
+    end else if (draining) begin
+      drain <= drain - 4'd1;
+    end
+  end
 
   always_comb begin
     for (int c = 0; c < CARRIERS; c++) begin

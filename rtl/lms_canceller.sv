@@ -2,7 +2,10 @@
 // For each filterbank output we first sum the four weighted references on one
 // complex multiplier to get the error, which is the GSM sample, and then reuse
 // the multiplier for the four products e conj(r) that update the weights.
-// Weights and the previous flank samples are kept per carrier in registers.
+// The update multiplies conj(e) r, so both passes form a times b. Every product
+// is formed as two half products, and the sums are resolved over two cycles,
+// bits 16:0 first. Weights and the previous flank samples are kept per carrier
+// in registers.
 module lms_canceller #(
   parameter int CARRIERS = 4
 ) (
@@ -28,17 +31,49 @@ module lms_canceller #(
   output logic signed [15:0]       lms_q
 );
 
-  localparam logic [3:0] LAST_STEP = 4'd13;
+  localparam logic [4:0] LAST_STEP = 5'd16;
 
   // Schedule steps
-  localparam logic [3:0] ESTIMATE_START = 4'd0;
-  localparam logic [3:0] UPDATE_START   = 4'd7;
+  localparam logic [4:0] ESTIMATE_START = 5'd0;
+  localparam logic [4:0] UPDATE_START   = 5'd8;
+
+  // Three words to sum and carry, as {carry, sum}, modulo 2^18
+  function automatic logic [35:0] carry_save(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c);
+    logic [17:0] sum;
+    logic [16:0] carry;
+    sum   = a ^ b ^ c;
+    carry = (a[16:0] & b[16:0]) | (a[16:0] & c[16:0]) | (b[16:0] & c[16:0]);
+    carry_save = {carry, 1'b0, sum};
+  endfunction
+
+  function automatic logic signed [15:0] saturate(input logic signed [20:0] value);
+    if (value > 21'sd32767) begin
+      saturate = 16'sd32767;
+    end else if (value < -21'sd32768) begin
+      saturate = -16'sd32768;
+    end else begin
+      saturate = 16'(value);
+    end
+  endfunction
+
+  // Limits of the negated saturate, -32767 .. 32768
+  function automatic logic signed [16:0] saturate_negated(input logic signed [20:0] value);
+    if (value > 21'sd32768) begin
+      saturate_negated = 17'sd32768;
+    end else if (value < -21'sd32767) begin
+      saturate_negated = -17'sd32767;
+    end else begin
+      saturate_negated = 17'(value);
+    end
+  endfunction
 
   // Sample in hand
   logic               sample_clk;
   logic [2:0]         carrier;
+  logic [CARRIERS-1:0] carrier_match;
   logic               first;
   logic [3:0]         step_size;
+  logic [15:0]        step_rounding;
   logic signed [15:0] y0_i;
   logic signed [15:0] y0_q;
   logic [31:0]        y1;
@@ -47,7 +82,7 @@ module lms_canceller #(
 
   // Sequencer
   logic               running;
-  logic [3:0]         step;
+  logic [4:0]         step;
   logic               launch_estimate;
   logic               launch_update;
   logic               launch;
@@ -69,65 +104,82 @@ module lms_canceller #(
   logic [31:0]                    history_y3_selected;
   logic [31:0]                    reference;
 
-  // Multiplier inputs
-  logic               operand_clk;
-  logic               operand_valid;
-  logic               operand_update;
-  logic [1:0]         operand_tap;
-  logic signed [15:0] operand_a_re;
-  logic signed [15:0] operand_a_im;
-  logic signed [15:0] operand_b_re;
-  logic signed [15:0] operand_b_im;
+  // Multiplier inputs, a bank for each part of the sum
+  logic [16:0]           launch_a_re;
+  logic [16:0]           launch_a_im;
+  logic [1:0][15:0]      launch_b;
+  logic [1:0]            operand_clk;
+  logic                  operand_valid;
+  logic                  operand_update;
+  logic [1:0]            operand_tap;
+  logic                  operand_accumulate;
+  logic [1:0]            operand_negate;
+  logic [1:0][16:0]      operand_a_re;
+  logic [1:0][16:0]      operand_a_im;
+  logic [1:0][1:0][15:0] operand_b;
 
-  // Products
-  logic               product_clk;
-  logic               product_valid;
-  logic               product_update;
-  logic [1:0]         product_tap;
-  logic signed [31:0] product_rr;
-  logic signed [31:0] product_ii;
-  logic signed [31:0] product_ri;
-  logic signed [31:0] product_ir;
+  // Half products b a_re and b a_im of each part, from bits 16:8 and 7:0 of a
+  logic                  product_clk;
+  logic                  product_valid;
+  logic                  product_update;
+  logic [1:0]            product_tap;
+  logic                  product_accumulate;
+  logic [1:0][1:0][23:0] product_high;
+  logic [1:0][1:0][23:0] product_low;
 
-  // Sums
-  logic               sum_clk;
-  logic               sum_valid;
-  logic               sum_update;
-  logic [1:0]         sum_tap;
-  logic signed [34:0] sum_re;
-  logic signed [34:0] sum_im;
-  logic signed [34:0] base_re;
-  logic signed [34:0] base_im;
-  logic signed [34:0] rounding;
-  logic signed [34:0] term_ii;
-  logic signed [34:0] term_ri;
+  // Sums, indexed 0 for the real and 1 for the imaginary part
+  logic [1:0][3:0][34:0] operand;
+  logic [34:0]           rounding;
+  logic [1:0][9:0]       completion;
+  logic [16:0]           low_start;
+  logic [1:0][16:0]      low_base;
+  logic [1:0][19:0]      low_total;
+  logic [1:0][35:0]      high_first;
+  logic [1:0][35:0]      high_second;
+
+  logic                  low_clk;
+  logic                  low_valid;
+  logic                  low_update;
+  logic [1:0]            low_tap;
+  logic                  low_accumulate;
+  logic [1:0][16:0]      low_sum;
+  logic [1:0][2:0]       low_carry;
+  logic [1:0][17:0]      low_high_sum;
+  logic [1:0][17:0]      low_high_carry;
+
+  logic [17:0]           high_start;
+  logic [1:0][17:0]      high_base;
+  logic                  sum_clk;
+  logic                  sum_valid;
+  logic                  sum_update;
+  logic [1:0]            sum_tap;
+  logic [1:0][17:0]      sum_high;
+  logic [1:0][1:0]       sum_low;
 
   // Error
   logic               error_take;
   logic               error_clk;
+  logic signed [20:0] estimate_re;
+  logic signed [20:0] estimate_im;
   logic signed [20:0] error_re_wide;
   logic signed [20:0] error_im_wide;
   logic signed [15:0] error_re;
   logic signed [15:0] error_im;
+  logic signed [16:0] error_im_negated;
 
   // Weight update
+  logic               weight_fetch;
+  logic               shift_clk;
+  logic               shift_valid;
+  logic [1:0]         shift_tap;
+  logic signed [18:0] shift_re;
+  logic signed [18:0] shift_im;
+  logic [31:0]        shift_weight;
   logic               weight_write;
   logic               history_write;
-  logic signed [18:0] shifted_re;
-  logic signed [18:0] shifted_im;
   logic signed [19:0] weight_sum_re;
   logic signed [19:0] weight_sum_im;
   logic [31:0]        weight_new;
-
-  function automatic logic signed [15:0] saturate(input logic signed [20:0] value);
-    if (value > 21'sd32767) begin
-      saturate = 16'sd32767;
-    end else if (value < -21'sd32768) begin
-      saturate = -16'sd32768;
-    end else begin
-      saturate = 16'(value);
-    end
-  endfunction
 
   // Capture
   always_comb begin
@@ -146,21 +198,25 @@ module lms_canceller #(
 
   always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
-      carrier   <= '0;
-      first     <= 1'b0;
-      step_size <= '0;
-      y0_i      <= '0;
-      y0_q      <= '0;
-      y1        <= '0;
-      y3        <= '0;
+      carrier       <= '0;
+      carrier_match <= '0;
+      first         <= 1'b0;
+      step_size     <= '0;
+      step_rounding <= '0;
+      y0_i          <= '0;
+      y0_q          <= '0;
+      y1            <= '0;
+      y3            <= '0;
     end else begin
-      carrier   <= fb_carrier;
-      first     <= fb_first;
-      step_size <= step_selected;
-      y0_i      <= fb_y0_i;
-      y0_q      <= fb_y0_q;
-      y1        <= {fb_y1_q, fb_y1_i};
-      y3        <= {fb_y3_q, fb_y3_i};
+      carrier       <= fb_carrier;
+      carrier_match <= CARRIERS'(1) << fb_carrier;
+      first         <= fb_first;
+      step_size     <= step_selected;
+      step_rounding <= 16'd1 << step_selected;
+      y0_i          <= fb_y0_i;
+      y0_q          <= fb_y0_q;
+      y1            <= {fb_y1_q, fb_y1_i};
+      y3            <= {fb_y3_q, fb_y3_i};
     end
   end
 
@@ -174,28 +230,28 @@ module lms_canceller #(
       step    <= '0;
     end else if (running) begin
       running <= step != LAST_STEP;
-      step    <= step + 4'd1;
+      step    <= step + 5'd1;
     end
   end
 
-  assign launch_estimate = running & (step < ESTIMATE_START + 4'd4);
-  assign launch_update   = running & (step >= UPDATE_START) & (step < UPDATE_START + 4'd4);
+  assign launch_estimate = running & (step < ESTIMATE_START + 5'd4);
+  assign launch_update   = running & (step >= UPDATE_START) & (step < UPDATE_START + 5'd4);
   assign launch          = launch_estimate | launch_update;
   assign launch_tap      = launch_estimate ? step[1:0] : step[1:0] - UPDATE_START[1:0];
 
   // Weight and history reads
-  // The estimate reads a weight at launch and the update reads it back when
-  // it writes, which never happen in the same cycle.
-  assign read_tap = weight_write ? sum_tap : launch_tap;
+  // The estimate reads a weight at launch and the update reads it a cycle
+  // before it writes, which never happen in the same cycle.
+  assign read_tap = weight_fetch ? sum_tap : launch_tap;
 
   always_comb begin
     weight_selected     = '0;
     history_y1_selected = '0;
     history_y3_selected = '0;
     for (int c = 0; c < CARRIERS; c++) begin
-      weight_selected     = weight_selected | ({32{carrier == 3'(c)}} & weight_read[c]);
-      history_y1_selected = history_y1_selected | ({32{carrier == 3'(c)}} & history_y1[c]);
-      history_y3_selected = history_y3_selected | ({32{carrier == 3'(c)}} & history_y3[c]);
+      weight_selected     = weight_selected | ({32{carrier_match[c]}} & weight_read[c]);
+      history_y1_selected = history_y1_selected | ({32{carrier_match[c]}} & history_y1[c]);
+      history_y3_selected = history_y3_selected | ({32{carrier_match[c]}} & history_y3[c]);
     end
   end
 
@@ -212,12 +268,13 @@ module lms_canceller #(
   end
 
   // Multiplier inputs
-  clock_gate u_operand_gate (
-    .clk       (clk),
-    .enable    (launch),
-    .test_mode (test_mode),
-    .gclk      (operand_clk)
-  );
+  // The update takes the error conjugated, whose imaginary part has 17 bits
+  // because -(-32768) must fit. The real part is b_re a_re - b_im a_im and the
+  // imaginary part b_im a_re + b_re a_im, which the update negates.
+  assign launch_a_re = launch_update ? 17'(error_re) : 17'(signed'(weight_old[15:0]));
+  assign launch_a_im = launch_update ? error_im_negated : 17'(signed'(weight_old[31:16]));
+  assign launch_b[0] = reference[15:0];
+  assign launch_b[1] = reference[31:16];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -227,25 +284,57 @@ module lms_canceller #(
     end
   end
 
-  always_ff @(posedge operand_clk or negedge rst_n) begin
+  // Each part has its own copy of the operands behind its own clock gate,
+  // which halves the fanout of an operand bit. The separate gates also keep
+  // synthesis from merging the copies.
+  for (genvar part = 0; part < 2; part++) begin : g_operand
+    logic             negate;
+    logic [16:0]      a_re;
+    logic [16:0]      a_im;
+    logic [1:0][15:0] b;
+
+    clock_gate u_operand_gate (
+      .clk       (clk),
+      .enable    (launch),
+      .test_mode (test_mode),
+      .gclk      (operand_clk[part])
+    );
+
+    always_ff @(posedge operand_clk[part] or negedge rst_n) begin
+      if (!rst_n) begin
+        negate <= 1'b0;
+        a_re   <= '0;
+        a_im   <= '0;
+        b      <= '0;
+      end else begin
+        negate <= (part == 1) & launch_update;
+        a_re   <= launch_a_re;
+        a_im   <= launch_a_im;
+        b[0]   <= launch_b[part];
+        b[1]   <= launch_b[1 - part];
+      end
+    end
+
+    assign operand_negate[part] = negate;
+    assign operand_a_re[part]   = a_re;
+    assign operand_a_im[part]   = a_im;
+    assign operand_b[part]      = b;
+  end
+
+  always_ff @(posedge operand_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
-      operand_update <= 1'b0;
-      operand_tap    <= '0;
-      operand_a_re   <= '0;
-      operand_a_im   <= '0;
-      operand_b_re   <= '0;
-      operand_b_im   <= '0;
+      operand_update     <= 1'b0;
+      operand_tap        <= '0;
+      operand_accumulate <= 1'b0;
     end else begin
-      operand_update <= launch_update;
-      operand_tap    <= launch_tap;
-      operand_a_re   <= launch_update ? error_re : weight_old[15:0];
-      operand_a_im   <= launch_update ? error_im : weight_old[31:16];
-      operand_b_re   <= reference[15:0];
-      operand_b_im   <= reference[31:16];
+      operand_update     <= launch_update;
+      operand_tap        <= launch_tap;
+      operand_accumulate <= launch_estimate & (launch_tap != 2'd0);
     end
   end
 
-  // Products
+  // Half products
+  // A half product that the sum subtracts is stored inverted.
   clock_gate u_product_gate (
     .clk       (clk),
     .enable    (operand_valid),
@@ -263,35 +352,103 @@ module lms_canceller #(
 
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_update <= 1'b0;
-      product_tap    <= '0;
-      product_rr     <= '0;
-      product_ii     <= '0;
-      product_ri     <= '0;
-      product_ir     <= '0;
+      product_update     <= 1'b0;
+      product_tap        <= '0;
+      product_accumulate <= 1'b0;
+      product_high       <= '0;
+      product_low        <= '0;
     end else begin
-      product_update <= operand_update;
-      product_tap    <= operand_tap;
-      product_rr     <= operand_a_re * operand_b_re;
-      product_ii     <= operand_a_im * operand_b_im;
-      product_ri     <= operand_a_re * operand_b_im;
-      product_ir     <= operand_a_im * operand_b_re;
+      product_update     <= operand_update;
+      product_tap        <= operand_tap;
+      product_accumulate <= operand_accumulate;
+      for (int part = 0; part < 2; part++) begin
+        product_high[part][0] <= {24{operand_negate[part]}} ^ 24'(signed'(operand_b[part][0]) * signed'(operand_a_re[part][16:8]));
+        product_low[part][0]  <= {24{operand_negate[part]}} ^ 24'(signed'(operand_b[part][0]) * signed'({1'b0, operand_a_re[part][7:0]}));
+        product_high[part][1] <= {24{operand_negate[part] | (part == 0)}} ^ 24'(signed'(operand_b[part][1]) * signed'(operand_a_im[part][16:8]));
+        product_low[part][1]  <= {24{operand_negate[part] | (part == 0)}} ^ 24'(signed'(operand_b[part][1]) * signed'({1'b0, operand_a_im[part][7:0]}));
+      end
     end
   end
 
-  // Sums
-  // The estimate starts from the rounding constant of its shift by 15, and
-  // each update term starts from the rounding constant of its shift by
-  // 16 + LMS_STEP.
-  assign rounding = 35'sd1 <<< (5'd15 + {1'b0, step_size});
-  assign base_re  = product_update ? rounding : ((product_tap == 2'd0) ? 35'sd16384 : sum_re);
-  assign base_im  = product_update ? rounding : ((product_tap == 2'd0) ? 35'sd16384 : sum_im);
-  assign term_ii  = product_update ? 35'(product_ii) : -35'(product_ii);
-  assign term_ri  = product_update ? -35'(product_ri) : 35'(product_ri);
+  // Sum operands
+  // An inverted pair of half products is completed by adding 257, which is
+  // 255 for the low byte of the shifted high half and 1 for each half.
+  for (genvar part = 0; part < 2; part++) begin : g_operand_sum
+    assign operand[part][0] = 35'(signed'(product_high[part][0])) << 8;
+    assign operand[part][1] = 35'(signed'(product_low[part][0]));
+    assign operand[part][2] = 35'(signed'(product_high[part][1])) << 8;
+    assign operand[part][3] = 35'(signed'(product_low[part][1]));
+  end
+
+  assign completion[0] = 10'd257;
+  assign completion[1] = product_update ? 10'd514 : 10'd0;
+
+  // The estimate starts from the rounding constant of its shift by 15 and
+  // accumulates the four taps. Each update term starts from the rounding
+  // constant of its shift by 16 + LMS_STEP.
+  assign rounding  = {4'd0, step_rounding, 15'd0};
+  assign low_start = product_update ? rounding[16:0] : 17'd16384;
+
+  for (genvar part = 0; part < 2; part++) begin : g_low
+    assign low_base[part] = product_accumulate ? low_sum[part] : low_start;
+
+    assign low_total[part] = {3'd0, low_base[part]} + {3'd0, operand[part][0][16:0]} + {3'd0, operand[part][1][16:0]}
+                           + {3'd0, operand[part][2][16:0]} + {3'd0, operand[part][3][16:0]}
+                           + {10'd0, completion[part]};
+    assign high_first[part]  = carry_save(operand[part][0][34:17], operand[part][1][34:17], operand[part][2][34:17]);
+    assign high_second[part] = carry_save(high_first[part][17:0], high_first[part][35:18], operand[part][3][34:17]);
+  end
+
+  // Sums, bits 16:0
+  clock_gate u_low_gate (
+    .clk       (clk),
+    .enable    (product_valid),
+    .test_mode (test_mode),
+    .gclk      (low_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_valid <= 1'b0;
+    end else begin
+      low_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge low_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_update     <= 1'b0;
+      low_tap        <= '0;
+      low_accumulate <= 1'b0;
+      low_sum        <= '0;
+      low_carry      <= '0;
+      low_high_sum   <= '0;
+      low_high_carry <= '0;
+    end else begin
+      low_update     <= product_update;
+      low_tap        <= product_tap;
+      low_accumulate <= product_accumulate;
+      for (int part = 0; part < 2; part++) begin
+        low_sum[part]        <= low_total[part][16:0];
+        low_carry[part]      <= low_total[part][19:17];
+        low_high_sum[part]   <= high_second[part][17:0];
+        low_high_carry[part] <= high_second[part][35:18];
+      end
+    end
+  end
+
+  // Sums, bits 34:17
+  // Bits 16:15 of the sum move along, because the low part goes on with the
+  // next tap.
+  assign high_start = low_update ? rounding[34:17] : '0;
+
+  for (genvar part = 0; part < 2; part++) begin : g_high
+    assign high_base[part] = low_accumulate ? sum_high[part] : high_start;
+  end
 
   clock_gate u_sum_gate (
     .clk       (clk),
-    .enable    (product_valid),
+    .enable    (low_valid),
     .test_mode (test_mode),
     .gclk      (sum_clk)
   );
@@ -300,7 +457,7 @@ module lms_canceller #(
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= product_valid;
+      sum_valid <= low_valid;
     end
   end
 
@@ -308,20 +465,24 @@ module lms_canceller #(
     if (!rst_n) begin
       sum_update <= 1'b0;
       sum_tap    <= '0;
-      sum_re     <= '0;
-      sum_im     <= '0;
+      sum_high   <= '0;
+      sum_low    <= '0;
     end else begin
-      sum_update <= product_update;
-      sum_tap    <= product_tap;
-      sum_re     <= base_re + 35'(product_rr) + term_ii;
-      sum_im     <= base_im + 35'(product_ir) + term_ri;
+      sum_update <= low_update;
+      sum_tap    <= low_tap;
+      for (int part = 0; part < 2; part++) begin
+        sum_high[part] <= high_base[part] + low_high_sum[part] + low_high_carry[part] + {15'd0, low_carry[part]};
+        sum_low[part]  <= low_sum[part][16:15];
+      end
     end
   end
 
   // Error, which is also the output sample
   assign error_take    = sum_valid & !sum_update & (sum_tap == 2'd3);
-  assign error_re_wide = 21'(y0_i) - 21'(sum_re >>> 15);
-  assign error_im_wide = 21'(y0_q) - 21'(sum_im >>> 15);
+  assign estimate_re   = 21'(signed'({sum_high[0], sum_low[0]}));
+  assign estimate_im   = 21'(signed'({sum_high[1], sum_low[1]}));
+  assign error_re_wide = 21'(y0_i) - estimate_re;
+  assign error_im_wide = 21'(y0_q) - estimate_im;
 
   clock_gate u_error_gate (
     .clk       (clk),
@@ -332,11 +493,13 @@ module lms_canceller #(
 
   always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin
-      error_re <= '0;
-      error_im <= '0;
+      error_re         <= '0;
+      error_im         <= '0;
+      error_im_negated <= '0;
     end else begin
-      error_re <= saturate(error_re_wide);
-      error_im <= saturate(error_im_wide);
+      error_re         <= saturate(error_re_wide);
+      error_im         <= saturate(error_im_wide);
+      error_im_negated <= saturate_negated(estimate_im - 21'(y0_q));
     end
   end
 
@@ -352,13 +515,43 @@ module lms_canceller #(
   assign lms_i       = error_re;
   assign lms_q       = error_im;
 
-  // Weight update
-  assign weight_write  = sum_valid & sum_update;
-  assign history_write = weight_write & (sum_tap == 2'd3);
-  assign shifted_re    = signed'(sum_re[34:16]) >>> step_size;
-  assign shifted_im    = signed'(sum_im[34:16]) >>> step_size;
-  assign weight_sum_re = 20'(signed'(weight_old[15:0])) + 20'(shifted_re);
-  assign weight_sum_im = 20'(signed'(weight_old[31:16])) + 20'(shifted_im);
+  // Weight update, shift and old weight
+  assign weight_fetch = sum_valid & sum_update;
+
+  clock_gate u_shift_gate (
+    .clk       (clk),
+    .enable    (weight_fetch),
+    .test_mode (test_mode),
+    .gclk      (shift_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_valid <= 1'b0;
+    end else begin
+      shift_valid <= weight_fetch;
+    end
+  end
+
+  always_ff @(posedge shift_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_tap    <= '0;
+      shift_re     <= '0;
+      shift_im     <= '0;
+      shift_weight <= '0;
+    end else begin
+      shift_tap    <= sum_tap;
+      shift_re     <= signed'({sum_high[0], sum_low[0][1]}) >>> step_size;
+      shift_im     <= signed'({sum_high[1], sum_low[1][1]}) >>> step_size;
+      shift_weight <= weight_old;
+    end
+  end
+
+  // Weight update, add and saturate
+  assign weight_write  = shift_valid;
+  assign history_write = weight_write & (shift_tap == 2'd3);
+  assign weight_sum_re = 20'(signed'(shift_weight[15:0])) + 20'(shift_re);
+  assign weight_sum_im = 20'(signed'(shift_weight[31:16])) + 20'(shift_im);
   assign weight_new    = {saturate(21'(weight_sum_im)), saturate(21'(weight_sum_re))};
 
   for (genvar c = 0; c < CARRIERS; c++) begin : g_carrier
@@ -369,7 +562,7 @@ module lms_canceller #(
     for (genvar j = 0; j < 4; j++) begin : g_tap
       logic [31:0] value;
 
-      assign weight_hit[c][j] = weight_write & (carrier == 3'(c)) & (sum_tap == 2'(j));
+      assign weight_hit[c][j] = weight_write & carrier_match[c] & (shift_tap == 2'(j));
 
       clock_gate u_weight_gate (
         .clk       (clk),
@@ -392,7 +585,7 @@ module lms_canceller #(
     assign weight_read[c] = taps[read_tap];
     assign weight_port[c] = taps[weight_tap];
 
-    assign history_hit[c] = history_write & (carrier == 3'(c));
+    assign history_hit[c] = history_write & carrier_match[c];
 
     clock_gate u_history_gate (
       .clk       (clk),

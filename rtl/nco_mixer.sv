@@ -1,8 +1,9 @@
 // Numerically controlled oscillator and complex mixer.
 // Each accepted sample is mixed for every carrier in turn, one carrier a
-// cycle from carrier 0 up. A carrier's phase accumulator gives the angle,
-// a quarter-wave table gives sine and cosine, and the four products are
-// registered before they are summed and rounded.
+// cycle from carrier 0 up. A carrier's phase accumulator gives the angle and
+// a quarter-wave table gives the magnitudes and signs of sine and cosine.
+// Every product is formed as two half products, and the signed sums are
+// resolved over two cycles, low bits first.
 module nco_mixer #(
   parameter int CARRIERS = 4
 ) (
@@ -290,48 +291,96 @@ module nco_mixer #(
     endcase
   endfunction
 
+  // Three words to sum and carry, as {carry, sum}, modulo 2^17
+  function automatic logic [33:0] carry_save(input logic [16:0] a, input logic [16:0] b, input logic [16:0] c);
+    logic [16:0] sum;
+    logic [15:0] carry;
+    sum   = a ^ b ^ c;
+    carry = (a[15:0] & b[15:0]) | (a[15:0] & c[15:0]) | (b[15:0] & c[15:0]);
+    carry_save = {carry, 1'b0, sum};
+  endfunction
+
   logic [2:0]          slot_carrier;
   logic                slot_busy;
   logic                slot_active;
   logic                slot_first;
   logic [CARRIERS-1:0] slot_hit;
+  logic [11:0]         phase_low;
+  logic [19:0]         phase_high;
   logic [31:0]         frequency_selected;
-  logic [31:0]         angle;
+  logic [12:0]         phase_low_next;
 
-  logic [CARRIERS-1:0][31:0] phase_accumulator;
-  logic [CARRIERS-1:0]       phase_clk;
+  logic [CARRIERS-1:0][11:0] accumulator_low;
+  logic [CARRIERS-1:0][19:0] accumulator_high;
+  logic [CARRIERS-1:0]       low_clk;
+  logic [CARRIERS-1:0]       high_clk;
+
+  logic                angle_valid;
+  logic [2:0]          angle_carrier;
+  logic                angle_first;
+  logic [4:0]          angle_phase;
+  logic [3:0]          angle_slot;
+  logic signed [15:0]  angle_xi;
+  logic signed [15:0]  angle_xq;
+  logic [19:0]         angle_high;
+  logic [19:0]         angle_step;
+  logic                angle_carry;
+  logic [1:0]          angle_quadrant;
+  logic [7:0]          angle_sine_address;
+  logic [7:0]          angle_cosine_address;
+  logic                angle_clk;
 
   logic [1:0]          quadrant;
-  logic [14:0]         table_direct;
-  logic [14:0]         table_mirror;
-  logic signed [15:0]  sine;
-  logic signed [15:0]  cosine;
+  logic [7:0]          sine_address;
+  logic [7:0]          cosine_address;
 
-  logic                table_valid;
-  logic [2:0]          table_carrier;
-  logic                table_first;
-  logic [4:0]          table_phase;
-  logic [3:0]          table_slot;
-  logic signed [15:0]  table_xi;
-  logic signed [15:0]  table_xq;
-  logic signed [15:0]  table_sine;
-  logic signed [15:0]  table_cosine;
-  logic                table_clk;
+  // Sums are indexed 0 for I and 1 for Q. Each sum has a cosine term and a
+  // sine term, indexed 0 and 1.
+  logic [14:0]           sine_magnitude;
+  logic [14:0]           cosine_magnitude;
+  logic                  sine_negative;
+  logic                  cosine_negative;
+  logic [1:0][1:0][15:0] term_sample;
+  logic [1:0][1:0][14:0] term_magnitude;
+  logic [1:0][1:0]       term_negative;
 
-  logic                product_valid;
-  logic [2:0]          product_carrier;
-  logic                product_first;
-  logic [4:0]          product_phase;
-  logic [3:0]          product_slot;
-  logic signed [30:0]  product_ic;
-  logic signed [30:0]  product_qs;
-  logic signed [30:0]  product_qc;
-  logic signed [30:0]  product_is;
-  logic                product_clk;
+  logic                  table_valid;
+  logic [2:0]            table_carrier;
+  logic                  table_first;
+  logic [4:0]            table_phase;
+  logic [3:0]            table_slot;
+  logic [1:0][1:0][15:0] table_sample;
+  logic [1:0][1:0][14:0] table_magnitude;
+  logic [1:0][1:0]       table_negative;
+  logic [1:0]            table_clk;
 
-  logic signed [17:0]  round_i;
-  logic signed [17:0]  round_q;
-  logic                output_clk;
+  logic                  product_valid;
+  logic [2:0]            product_carrier;
+  logic                  product_first;
+  logic [4:0]            product_phase;
+  logic [3:0]            product_slot;
+  logic [1:0][1:0][22:0] product_high;
+  logic [1:0][1:0][23:0] product_low;
+  logic [1:0][1:0]       product_negative;
+  logic                  product_clk;
+
+  logic [1:0][3:0][31:0] operand;
+  logic [1:0][14:0]      rounding;
+  logic [1:0][17:0]      low_total;
+  logic [1:0][33:0]      high_first;
+  logic [1:0][33:0]      high_second;
+
+  logic                  partial_valid;
+  logic [2:0]            partial_carrier;
+  logic                  partial_first;
+  logic [4:0]            partial_phase;
+  logic [3:0]            partial_slot;
+  logic [1:0][16:0]      partial_sum;
+  logic [1:0][16:0]      partial_carry;
+  logic [1:0][2:0]       partial_low;
+  logic                  partial_clk;
+  logic [1:0][16:0]      output_sum;
+  logic                  output_clk;
 
   // Carrier slot sequencer
   assign slot_busy = smp_valid | (slot_carrier != 3'd0);
@@ -347,106 +396,192 @@ module nco_mixer #(
   // The first sample of a carrier is mixed at angle zero, which the select
   // gives by selecting no accumulator.
   always_comb begin
-    slot_active    = 1'b0;
-    slot_first     = 1'b0;
-    angle          = '0;
-    frequency_selected  = '0;
+    slot_active        = 1'b0;
+    slot_first         = 1'b0;
+    phase_low          = '0;
+    phase_high         = '0;
+    frequency_selected = '0;
     for (int c = 0; c < CARRIERS; c++) begin
-      slot_hit[c]    = slot_busy & (slot_carrier == 3'(c));
-      slot_active    = slot_active | (slot_hit[c] & smp_active[c]);
-      slot_first     = slot_first | (slot_hit[c] & smp_first[c]);
-      angle          = angle | ({32{slot_hit[c] & !smp_first[c]}} & phase_accumulator[c]);
-      frequency_selected  = frequency_selected | ({32{slot_hit[c]}} & nco_freq[32*c +: 32]);
+      slot_hit[c]        = slot_busy & (slot_carrier == 3'(c));
+      slot_active        = slot_active | (slot_hit[c] & smp_active[c]);
+      slot_first         = slot_first | (slot_hit[c] & smp_first[c]);
+      phase_low          = phase_low | ({12{slot_hit[c] & !smp_first[c]}} & accumulator_low[c]);
+      phase_high         = phase_high | ({20{slot_hit[c] & !smp_first[c]}} & accumulator_high[c]);
+      frequency_selected = frequency_selected | ({32{slot_hit[c]}} & nco_freq[32*c +: 32]);
     end
   end
 
   // Phase accumulators
-  for (genvar c = 0; c < CARRIERS; c++) begin : g_phase
-    logic [31:0] accumulator;
+  // Bits 11:0 are updated in the slot and bits 31:12 a cycle later with the
+  // carry. A carrier comes back CARRIERS + 1 cycles later at the earliest.
+  assign phase_low_next = {1'b0, phase_low} + {1'b0, frequency_selected[11:0]};
 
-    clock_gate u_phase_gate (
+  for (genvar c = 0; c < CARRIERS; c++) begin : g_phase
+    logic [11:0] low;
+    logic [19:0] high;
+
+    clock_gate u_low_gate (
       .clk       (clk),
       .enable    (slot_hit[c] & smp_active[c]),
       .test_mode (test_mode),
-      .gclk      (phase_clk[c])
+      .gclk      (low_clk[c])
     );
 
-    always_ff @(posedge phase_clk[c] or negedge rst_n) begin
+    always_ff @(posedge low_clk[c] or negedge rst_n) begin
       if (!rst_n) begin
-        accumulator <= '0;
+        low <= '0;
       end else begin
-        accumulator <= angle + frequency_selected;
+        low <= phase_low_next[11:0];
       end
     end
 
-    assign phase_accumulator[c] = accumulator;
+    clock_gate u_high_gate (
+      .clk       (clk),
+      .enable    (angle_valid & (angle_carrier == 3'(c))),
+      .test_mode (test_mode),
+      .gclk      (high_clk[c])
+    );
+
+    always_ff @(posedge high_clk[c] or negedge rst_n) begin
+      if (!rst_n) begin
+        high <= '0;
+      end else begin
+        high <= angle_high + angle_step + {19'd0, angle_carry};
+      end
+    end
+
+    assign accumulator_low[c]  = low;
+    assign accumulator_high[c] = high;
   end
 
-  // Sine and cosine from the quarter-wave table
-  assign quadrant     = angle[31:30];
-  assign table_direct = quarter_sine(angle[29:22]);
-  assign table_mirror = quarter_sine(~angle[29:22]);
+  // Table addresses
+  // Quadrants 1 and 3 read the sine mirrored and the cosine direct.
+  assign quadrant       = phase_high[19:18];
+  assign sine_address   = quadrant[0] ? ~phase_high[17:10] : phase_high[17:10];
+  assign cosine_address = quadrant[0] ? phase_high[17:10] : ~phase_high[17:10];
 
-  always_comb begin
-    case (quadrant)
-      2'd0: begin
-        sine   = signed'({1'b0, table_direct});
-        cosine = signed'({1'b0, table_mirror});
-      end
-      2'd1: begin
-        sine   = signed'({1'b0, table_mirror});
-        cosine = -signed'({1'b0, table_direct});
-      end
-      2'd2: begin
-        sine   = -signed'({1'b0, table_direct});
-        cosine = -signed'({1'b0, table_mirror});
-      end
-      default: begin
-        sine   = -signed'({1'b0, table_mirror});
-        cosine = signed'({1'b0, table_direct});
-      end
-    endcase
+  // Angle register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle_valid <= 1'b0;
+    end else begin
+      angle_valid <= slot_active;
+    end
   end
 
-  // Multiplier inputs
+  clock_gate u_angle_gate (
+    .clk       (clk),
+    .enable    (slot_active),
+    .test_mode (test_mode),
+    .gclk      (angle_clk)
+  );
+
+  always_ff @(posedge angle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      angle_carrier        <= '0;
+      angle_first          <= 1'b0;
+      angle_phase          <= '0;
+      angle_slot           <= '0;
+      angle_xi             <= '0;
+      angle_xq             <= '0;
+      angle_high           <= '0;
+      angle_step           <= '0;
+      angle_carry          <= 1'b0;
+      angle_quadrant       <= '0;
+      angle_sine_address   <= '0;
+      angle_cosine_address <= '0;
+    end else begin
+      angle_carrier        <= slot_carrier;
+      angle_first          <= slot_first;
+      angle_phase          <= smp_phase;
+      angle_slot           <= smp_slot;
+      angle_xi             <= smp_i;
+      angle_xq             <= smp_q;
+      angle_high           <= phase_high;
+      angle_step           <= frequency_selected[31:12];
+      angle_carry          <= phase_low_next[12];
+      angle_quadrant       <= quadrant;
+      angle_sine_address   <= sine_address;
+      angle_cosine_address <= cosine_address;
+    end
+  end
+
+  // Quarter-wave table
+  // I is xi c + xq s and Q is xq c - xi s.
+  assign sine_magnitude   = quarter_sine(angle_sine_address);
+  assign cosine_magnitude = quarter_sine(angle_cosine_address);
+  assign sine_negative    = angle_quadrant[1];
+  assign cosine_negative  = angle_quadrant[1] ^ angle_quadrant[0];
+
+  assign term_sample[0][0]    = angle_xi;
+  assign term_sample[0][1]    = angle_xq;
+  assign term_sample[1][0]    = angle_xq;
+  assign term_sample[1][1]    = angle_xi;
+  assign term_magnitude[0][0] = cosine_magnitude;
+  assign term_magnitude[0][1] = sine_magnitude;
+  assign term_magnitude[1][0] = cosine_magnitude;
+  assign term_magnitude[1][1] = sine_magnitude;
+  assign term_negative[0][0]  = cosine_negative;
+  assign term_negative[0][1]  = sine_negative;
+  assign term_negative[1][0]  = cosine_negative;
+  assign term_negative[1][1]  = !sine_negative;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       table_valid <= 1'b0;
     end else begin
-      table_valid <= slot_active;
+      table_valid <= angle_valid;
     end
   end
 
-  clock_gate u_table_gate (
-    .clk       (clk),
-    .enable    (slot_active),
-    .test_mode (test_mode),
-    .gclk      (table_clk)
-  );
+  // Each sum has its own copy of the multiplier inputs behind its own clock
+  // gate, which halves the fanout of an input bit. The separate gates also
+  // keep synthesis from merging the copies.
+  for (genvar part = 0; part < 2; part++) begin : g_table
+    logic [1:0][15:0] sample;
+    logic [1:0][14:0] magnitude;
+    logic [1:0]       negative;
 
-  always_ff @(posedge table_clk or negedge rst_n) begin
+    clock_gate u_table_gate (
+      .clk       (clk),
+      .enable    (angle_valid),
+      .test_mode (test_mode),
+      .gclk      (table_clk[part])
+    );
+
+    always_ff @(posedge table_clk[part] or negedge rst_n) begin
+      if (!rst_n) begin
+        sample    <= '0;
+        magnitude <= '0;
+        negative  <= '0;
+      end else begin
+        sample    <= term_sample[part];
+        magnitude <= term_magnitude[part];
+        negative  <= term_negative[part];
+      end
+    end
+
+    assign table_sample[part]    = sample;
+    assign table_magnitude[part] = magnitude;
+    assign table_negative[part]  = negative;
+  end
+
+  always_ff @(posedge table_clk[0] or negedge rst_n) begin
     if (!rst_n) begin
       table_carrier <= '0;
       table_first   <= 1'b0;
       table_phase   <= '0;
       table_slot    <= '0;
-      table_xi      <= '0;
-      table_xq      <= '0;
-      table_sine    <= '0;
-      table_cosine  <= '0;
     end else begin
-      table_carrier <= slot_carrier;
-      table_first   <= slot_first;
-      table_phase   <= smp_phase;
-      table_slot    <= smp_slot;
-      table_xi      <= smp_i;
-      table_xq      <= smp_q;
-      table_sine    <= sine;
-      table_cosine  <= cosine;
+      table_carrier <= angle_carrier;
+      table_first   <= angle_first;
+      table_phase   <= angle_phase;
+      table_slot    <= angle_slot;
     end
   end
 
-  // Products
+  // Half products, the sample times bits 14:8 and 7:0 of the magnitude
+  // A half product of a negative term is stored inverted.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
@@ -462,44 +597,104 @@ module nco_mixer #(
     .gclk      (product_clk)
   );
 
-  // Sine and cosine never reach -32768, so every product fits in 31 bits.
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_carrier <= '0;
-      product_first   <= 1'b0;
-      product_phase   <= '0;
-      product_slot    <= '0;
-      product_ic      <= '0;
-      product_qs      <= '0;
-      product_qc      <= '0;
-      product_is      <= '0;
+      product_carrier  <= '0;
+      product_first    <= 1'b0;
+      product_phase    <= '0;
+      product_slot     <= '0;
+      product_high     <= '0;
+      product_low      <= '0;
+      product_negative <= '0;
     end else begin
-      product_carrier <= table_carrier;
-      product_first   <= table_first;
-      product_phase   <= table_phase;
-      product_slot    <= table_slot;
-      product_ic      <= 31'(table_xi * table_cosine);
-      product_qs      <= 31'(table_xq * table_sine);
-      product_qc      <= 31'(table_xq * table_cosine);
-      product_is      <= 31'(table_xi * table_sine);
+      product_carrier  <= table_carrier;
+      product_first    <= table_first;
+      product_phase    <= table_phase;
+      product_slot     <= table_slot;
+      product_negative <= table_negative;
+      for (int part = 0; part < 2; part++) begin
+        for (int term = 0; term < 2; term++) begin
+          product_high[part][term] <= {23{table_negative[part][term]}}
+                                    ^ 23'(signed'(table_sample[part][term]) * signed'({1'b0, table_magnitude[part][term][14:8]}));
+          product_low[part][term]  <= {24{table_negative[part][term]}}
+                                    ^ 24'(signed'(table_sample[part][term]) * signed'({1'b0, table_magnitude[part][term][7:0]}));
+        end
+      end
     end
   end
 
-  // Sums, rounded half up
-  assign round_i = 18'((32'(product_ic) + 32'(product_qs) + 32'sd16384) >>> 15);
-  assign round_q = 18'((32'(product_qc) - 32'(product_is) + 32'sd16384) >>> 15);
+  // Sums, low 15 bits added and high 17 bits reduced to two words
+  // An inverted pair of half products is completed by adding 257, which is
+  // 255 for the low byte of the shifted high half and 1 for each half. This
+  // goes in with the rounding constant 2^14.
+  for (genvar part = 0; part < 2; part++) begin : g_sum
+    assign operand[part][0] = 32'(signed'(product_high[part][0])) << 8;
+    assign operand[part][1] = 32'(signed'(product_low[part][0]));
+    assign operand[part][2] = 32'(signed'(product_high[part][1])) << 8;
+    assign operand[part][3] = 32'(signed'(product_low[part][1]));
+    assign rounding[part]   = 15'd16384 + (product_negative[part][0] ? 15'd257 : 15'd0)
+                            + (product_negative[part][1] ? 15'd257 : 15'd0);
+
+    assign low_total[part] = {3'd0, operand[part][0][14:0]} + {3'd0, operand[part][1][14:0]}
+                           + {3'd0, operand[part][2][14:0]} + {3'd0, operand[part][3][14:0]}
+                           + {3'd0, rounding[part]};
+    assign high_first[part]  = carry_save(operand[part][0][31:15], operand[part][1][31:15], operand[part][2][31:15]);
+    assign high_second[part] = carry_save(high_first[part][16:0], high_first[part][33:17], operand[part][3][31:15]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= product_valid;
+    end
+  end
+
+  clock_gate u_partial_gate (
+    .clk       (clk),
+    .enable    (product_valid),
+    .test_mode (test_mode),
+    .gclk      (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_carrier <= '0;
+      partial_first   <= 1'b0;
+      partial_phase   <= '0;
+      partial_slot    <= '0;
+      partial_sum     <= '0;
+      partial_carry   <= '0;
+      partial_low     <= '0;
+    end else begin
+      partial_carrier <= product_carrier;
+      partial_first   <= product_first;
+      partial_phase   <= product_phase;
+      partial_slot    <= product_slot;
+      for (int part = 0; part < 2; part++) begin
+        partial_sum[part]   <= high_second[part][16:0];
+        partial_carry[part] <= high_second[part][33:17];
+        partial_low[part]   <= low_total[part][17:15];
+      end
+    end
+  end
+
+  // Outputs, bits 31:15 of the sums
+  for (genvar part = 0; part < 2; part++) begin : g_output
+    assign output_sum[part] = partial_sum[part] + partial_carry[part] + {14'd0, partial_low[part]};
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mix_valid <= 1'b0;
     end else begin
-      mix_valid <= product_valid;
+      mix_valid <= partial_valid;
     end
   end
 
   clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (product_valid),
+    .enable    (partial_valid),
     .test_mode (test_mode),
     .gclk      (output_clk)
   );
@@ -513,12 +708,12 @@ module nco_mixer #(
       mix_i       <= '0;
       mix_q       <= '0;
     end else begin
-      mix_carrier <= product_carrier;
-      mix_first   <= product_first;
-      mix_phase   <= product_phase;
-      mix_slot    <= product_slot;
-      mix_i       <= round_i;
-      mix_q       <= round_q;
+      mix_carrier <= partial_carrier;
+      mix_first   <= partial_first;
+      mix_phase   <= partial_phase;
+      mix_slot    <= partial_slot;
+      mix_i       <= 18'(signed'(output_sum[0]));
+      mix_q       <= 18'(signed'(output_sum[1]));
     end
   end
 

@@ -47,8 +47,6 @@ module polyphase_filterbank #(
   output logic signed [15:0]         fb_y3_q
 );
 
-  localparam logic signed [31:0] ROUNDING = 32'sd16384;
-
   function automatic logic [5:0] carrier_base(input logic [2:0] carrier);
     return {carrier, 3'b000} + {1'b0, carrier, 2'b00};
   endfunction
@@ -103,6 +101,19 @@ module polyphase_filterbank #(
     endcase
   endfunction
 
+  // BIST hold, registered here
+  // The hold net spans the partition, so we keep it off the SRAM control paths. Accesses still stop
+  // within two cycles of hold.
+  logic local_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      local_hold <= 1'b0;
+    end else begin
+      local_hold <= hold;
+    end
+  end
+
   // Delay-line writes from the CIC
   logic        write_even;
   logic        write_odd;
@@ -113,8 +124,8 @@ module polyphase_filterbank #(
   logic [31:0] pair_even [CARRIERS];
   logic [31:0] pair_odd [CARRIERS];
 
-  assign write_even = cic_valid && cic_index == 2'd2 && !hold;
-  assign write_odd = cic_valid && cic_index == 2'd3 && !hold;
+  assign write_even = cic_valid && cic_index == 2'd2 && !local_hold;
+  assign write_odd = cic_valid && cic_index == 2'd3 && !local_hold;
   assign write_any = write_even || write_odd;
   assign write_addr = carrier_base(cic_carrier) + {2'b00, cic_slot};
 
@@ -187,8 +198,10 @@ module polyphase_filterbank #(
   logic [5:0]          engine_addr;
 
   assign pick_carrier = lowest_carrier(pending);
-  assign engine_pick = !engine_busy && |pending && !hold;
-  assign engine_read = engine_busy && !read_gap && !write_any && !hold;
+
+  // A new carrier waits out the read gap, which gives the branch sums their clear cycle.
+  assign engine_pick = !engine_busy && |pending && !read_gap && !local_hold;
+  assign engine_read = engine_busy && !read_gap && !write_any && !local_hold;
   assign engine_addr = engine_base + {2'b00, engine_slot};
   assign reading = pending | (engine_busy ? carrier_mask(engine_carrier) : '0);
 
@@ -250,6 +263,7 @@ module polyphase_filterbank #(
   logic [CARRIERS-1:0] clear_candidates;
   logic                clear_abort;
   logic                clear_pick;
+  logic                clear_slot;
   logic                clear_write;
   logic                clear_end;
   logic [CARRIERS-1:0] clear_done_next;
@@ -258,8 +272,9 @@ module polyphase_filterbank #(
   // A carrier whose last frame the engine has still to read is cleared afterwards, so that output stays intact.
   assign clear_candidates = clear_req & ~clear_finished & ~reading;
   assign clear_abort = clear_active && !(|(clear_req & carrier_mask(clear_carrier)));
-  assign clear_pick = !clear_all && !clear_active && |clear_candidates && !hold;
-  assign clear_write = (clear_all || (clear_active && !clear_abort)) && !write_any && !engine_read && !hold;
+  assign clear_pick = !clear_all && !clear_active && |clear_candidates && !local_hold;
+  assign clear_slot = !write_any && !engine_read && !local_hold;
+  assign clear_write = (clear_all || (clear_active && !clear_abort)) && clear_slot;
   assign clear_end = clear_active && clear_count == 6'd11;
   assign clear_done_next = (clear_write && clear_end) ? carrier_mask(clear_carrier) : '0;
   assign clear_addr = clear_all ? clear_count : clear_base + clear_count;
@@ -291,10 +306,12 @@ module polyphase_filterbank #(
         if (clear_end) begin
           clear_active <= 1'b0;
         end
-        if (clear_all && clear_count == 6'd63) begin
-          clear_all <= 1'b0;
-          fb_ready <= 1'b1;
-        end
+      end
+
+      // No carrier clear runs during the reset-time clear, so its end needs no pick or abort.
+      if (clear_all && clear_slot && clear_count == 6'd63) begin
+        clear_all <= 1'b0;
+        fb_ready <= 1'b1;
       end
     end
   end
@@ -436,8 +453,7 @@ module polyphase_filterbank #(
     end
   end
 
-  // Multiplier inputs: odd word for branches 0 and 2, then even word for branches 1 and 3
-  logic                factor_gclk;
+  // Multiplier operands: odd word for branches 0 and 2, then even word for branches 1 and 3
   logic                factor_load;
   logic [63:0]         factor_word;
   logic [3:0]          factor_q_next;
@@ -447,41 +463,10 @@ module polyphase_filterbank #(
   logic                factor_end;
   logic [2:0]          factor_carrier;
   logic                factor_first;
-  logic signed [15:0]  factor_a_i;
-  logic signed [15:0]  factor_a_q;
-  logic signed [15:0]  factor_b_i;
-  logic signed [15:0]  factor_b_q;
-  logic signed [13:0]  coefficient_a;
-  logic signed [13:0]  coefficient_b;
 
   assign factor_load = word_valid || second_valid;
   assign factor_word = word_valid ? odd_word : even_word;
   assign factor_q_next = word_valid ? word_q : second_q;
-
-  clock_gate u_factor_gate (
-    .clk       (clk),
-    .enable    (factor_load),
-    .test_mode (test_mode),
-    .gclk      (factor_gclk)
-  );
-
-  always_ff @(posedge factor_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      factor_a_i <= '0;
-      factor_a_q <= '0;
-      factor_b_i <= '0;
-      factor_b_q <= '0;
-      coefficient_a <= '0;
-      coefficient_b <= '0;
-    end else begin
-      factor_a_i <= factor_word[47:32];
-      factor_a_q <= factor_word[63:48];
-      factor_b_i <= factor_word[15:0];
-      factor_b_q <= factor_word[31:16];
-      coefficient_a <= filter_tap({factor_q_next, 1'b0, second_valid});
-      coefficient_b <= filter_tap({factor_q_next, 1'b1, second_valid});
-    end
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -502,216 +487,387 @@ module polyphase_filterbank #(
   end
 
   // Products
-  logic               product_gclk;
-  logic               product_valid;
-  logic               product_second;
-  logic               product_start;
-  logic               product_end;
-  logic [2:0]         product_carrier;
-  logic               product_first;
-  logic signed [29:0] product_a_i;
-  logic signed [29:0] product_a_q;
-  logic signed [29:0] product_b_i;
-  logic signed [29:0] product_b_q;
+  // The coefficient is split into an unsigned lower and a signed upper seven bits, and each half
+  // is multiplied by its own copy of the factor, in its own operand bank. Every operand bit then
+  // drives one array only. The two partial products are added in two steps: bits 15:0 first, and
+  // bits 29:16 one cycle later with the carry.
+  logic        partial_gclk;
+  logic        product_gclk;
+  logic        late_gclk;
+  logic [15:0] product_low [4];
+  logic [13:0] product_high [4];
+
+  clock_gate u_partial_gate (
+    .clk       (clk),
+    .enable    (factor_valid),
+    .test_mode (test_mode),
+    .gclk      (partial_gclk)
+  );
+
+  for (genvar m = 0; m < 4; m++) begin : g_multiplier
+    // Multipliers 0 and 1 take branch a (bits 63:32), 2 and 3 branch b (bits 31:0), each I then Q.
+    localparam int OFFSET = 32 * (1 - m / 2) + 16 * (m % 2);
+
+    logic               low_operand_gclk;
+    logic               high_operand_gclk;
+    logic signed [13:0] coefficient;
+    logic signed [15:0] low_factor;
+    logic [6:0]         low_coefficient;
+    logic signed [15:0] high_factor;
+    logic signed [6:0]  high_coefficient;
+    logic signed [22:0] partial_low;
+    logic signed [22:0] partial_high;
+    logic [15:0]        low;
+    logic               carry;
+    logic [6:0]         partial_low_top;
+    logic [13:0]        partial_high_top;
+    logic [13:0]        high;
+
+    assign coefficient = filter_tap({factor_q_next, 1'(m / 2), second_valid});
+
+    clock_gate u_low_operand_gate (
+      .clk       (clk),
+      .enable    (factor_load),
+      .test_mode (test_mode),
+      .gclk      (low_operand_gclk)
+    );
+
+    clock_gate u_high_operand_gate (
+      .clk       (clk),
+      .enable    (factor_load),
+      .test_mode (test_mode),
+      .gclk      (high_operand_gclk)
+    );
+
+    always_ff @(posedge low_operand_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        low_factor <= '0;
+        low_coefficient <= '0;
+      end else begin
+        low_factor <= factor_word[OFFSET +: 16];
+        low_coefficient <= coefficient[6:0];
+      end
+    end
+
+    always_ff @(posedge high_operand_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        high_factor <= '0;
+        high_coefficient <= '0;
+      end else begin
+        high_factor <= factor_word[OFFSET +: 16];
+        high_coefficient <= coefficient[13:7];
+      end
+    end
+
+    always_ff @(posedge partial_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        partial_low <= '0;
+        partial_high <= '0;
+      end else begin
+        partial_low <= low_factor * $signed({1'b0, low_coefficient});
+        partial_high <= high_factor * high_coefficient;
+      end
+    end
+
+    // partial_low + partial_high * 128
+    always_ff @(posedge product_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        low <= '0;
+        carry <= 1'b0;
+        partial_low_top <= '0;
+        partial_high_top <= '0;
+      end else begin
+        {carry, low[15:7]} <= 10'(partial_low[15:7]) + 10'(partial_high[8:0]);
+        low[6:0] <= partial_low[6:0];
+        partial_low_top <= partial_low[22:16];
+        partial_high_top <= partial_high[22:9];
+      end
+    end
+
+    always_ff @(posedge late_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        high <= '0;
+      end else begin
+        high <= 14'(signed'(partial_low_top)) + partial_high_top + 14'(carry);
+      end
+    end
+
+    assign product_low[m] = low;
+    assign product_high[m] = high;
+  end
+
+  // Branch sums, low half then high half
+  // Bits 15:0 of each 31-bit sum are added when the low product halves arrive and bits 30:16 one
+  // cycle later, with the high halves and the carry, so no add is wider than 16 bits. The rounding
+  // constant of the output shift enters through v0, which has a plus sign in every band.
+  // A sum is cleared in the idle cycle before its carrier's first product, which keeps the clear out
+  // of the adder path. The engine leaves that cycle between carriers, so the previous sums stay until
+  // the transform has taken them.
+  logic       partial_valid;
+  logic       partial_second;
+  logic       partial_end;
+  logic [2:0] partial_carrier;
+  logic       partial_first;
+  logic       outer_clear;
+  logic       inner_clear;
+  logic       product_valid;
+  logic       product_second;
+  logic       product_end;
+  logic [2:0] product_carrier;
+  logic       product_first;
+  logic       late_valid;
+  logic       late_second;
+  logic       late_end;
+  logic [2:0] late_carrier;
+  logic       late_first;
+  logic       high_outer_clear;
+  logic       high_inner_clear;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+      partial_second <= 1'b0;
+      partial_end <= 1'b0;
+      partial_carrier <= '0;
+      partial_first <= 1'b0;
+      outer_clear <= 1'b0;
+      inner_clear <= 1'b0;
+      product_valid <= 1'b0;
+      product_second <= 1'b0;
+      product_end <= 1'b0;
+      product_carrier <= '0;
+      product_first <= 1'b0;
+      late_valid <= 1'b0;
+      late_second <= 1'b0;
+      late_end <= 1'b0;
+      late_carrier <= '0;
+      late_first <= 1'b0;
+      high_outer_clear <= 1'b0;
+      high_inner_clear <= 1'b0;
+    end else begin
+      partial_valid <= factor_valid;
+      partial_second <= factor_second;
+      partial_end <= factor_end;
+      partial_carrier <= factor_carrier;
+      partial_first <= factor_first;
+      outer_clear <= factor_valid && factor_start && !factor_second;
+      inner_clear <= factor_valid && factor_start && factor_second;
+      product_valid <= partial_valid;
+      product_second <= partial_second;
+      product_end <= partial_end;
+      product_carrier <= partial_carrier;
+      product_first <= partial_first;
+      late_valid <= product_valid;
+      late_second <= product_second;
+      late_end <= product_end;
+      late_carrier <= product_carrier;
+      late_first <= product_first;
+      high_outer_clear <= outer_clear;
+      high_inner_clear <= inner_clear;
+    end
+  end
 
   clock_gate u_product_gate (
     .clk       (clk),
-    .enable    (factor_valid),
+    .enable    (partial_valid),
     .test_mode (test_mode),
     .gclk      (product_gclk)
   );
 
-  always_ff @(posedge product_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_a_i <= '0;
-      product_a_q <= '0;
-      product_b_i <= '0;
-      product_b_q <= '0;
-    end else begin
-      product_a_i <= factor_a_i * coefficient_a;
-      product_a_q <= factor_a_q * coefficient_a;
-      product_b_i <= factor_b_i * coefficient_b;
-      product_b_q <= factor_b_q * coefficient_b;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product_valid <= 1'b0;
-      product_second <= 1'b0;
-      product_start <= 1'b0;
-      product_end <= 1'b0;
-      product_carrier <= '0;
-      product_first <= 1'b0;
-    end else begin
-      product_valid <= factor_valid;
-      product_second <= factor_second;
-      product_start <= factor_start;
-      product_end <= factor_end;
-      product_carrier <= factor_carrier;
-      product_first <= factor_first;
-    end
-  end
-
-  // Butterfly of the two branches of one word
-  logic               butterfly_gclk;
-  logic               butterfly_valid;
-  logic               butterfly_second;
-  logic               butterfly_start;
-  logic               butterfly_end;
-  logic [2:0]         butterfly_carrier;
-  logic               butterfly_first;
-  logic signed [30:0] butterfly_sum_i;
-  logic signed [30:0] butterfly_sum_q;
-  logic signed [30:0] butterfly_difference_i;
-  logic signed [30:0] butterfly_difference_q;
-
-  clock_gate u_butterfly_gate (
+  clock_gate u_late_gate (
     .clk       (clk),
     .enable    (product_valid),
     .test_mode (test_mode),
-    .gclk      (butterfly_gclk)
+    .gclk      (late_gclk)
   );
 
-  always_ff @(posedge butterfly_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      butterfly_sum_i <= '0;
-      butterfly_sum_q <= '0;
-      butterfly_difference_i <= '0;
-      butterfly_difference_q <= '0;
-    end else begin
-      butterfly_sum_i <= 31'(product_a_i) + 31'(product_b_i);
-      butterfly_sum_q <= 31'(product_a_q) + 31'(product_b_q);
-      butterfly_difference_i <= 31'(product_a_i) - 31'(product_b_i);
-      butterfly_difference_q <= 31'(product_a_q) - 31'(product_b_q);
-    end
-  end
+  logic outer_low_gclk;
+  logic outer_high_gclk;
+  logic inner_low_gclk;
+  logic inner_high_gclk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      butterfly_valid <= 1'b0;
-      butterfly_second <= 1'b0;
-      butterfly_start <= 1'b0;
-      butterfly_end <= 1'b0;
-      butterfly_carrier <= '0;
-      butterfly_first <= 1'b0;
-    end else begin
-      butterfly_valid <= product_valid;
-      butterfly_second <= product_second;
-      butterfly_start <= product_start;
-      butterfly_end <= product_end;
-      butterfly_carrier <= product_carrier;
-      butterfly_first <= product_first;
-    end
-  end
-
-  // Branch sums
-  // The rounding constant of the output shift enters through v0, which has a plus sign in every band.
-  logic               outer_gclk;
-  logic               inner_gclk;
-  logic               total_valid;
-  logic [2:0]         total_carrier;
-  logic               total_first;
-  logic signed [31:0] sum02_i;
-  logic signed [31:0] sum02_q;
-  logic signed [31:0] difference02_i;
-  logic signed [31:0] difference02_q;
-  logic signed [31:0] sum13_i;
-  logic signed [31:0] sum13_q;
-  logic signed [31:0] difference13_i;
-  logic signed [31:0] difference13_q;
-
-  clock_gate u_outer_gate (
+  clock_gate u_outer_low_gate (
     .clk       (clk),
-    .enable    (butterfly_valid && !butterfly_second),
+    .enable    ((product_valid && !product_second) || outer_clear),
     .test_mode (test_mode),
-    .gclk      (outer_gclk)
+    .gclk      (outer_low_gclk)
   );
 
-  clock_gate u_inner_gate (
+  clock_gate u_outer_high_gate (
     .clk       (clk),
-    .enable    (butterfly_valid && butterfly_second),
+    .enable    ((late_valid && !late_second) || high_outer_clear),
     .test_mode (test_mode),
-    .gclk      (inner_gclk)
+    .gclk      (outer_high_gclk)
   );
 
-  always_ff @(posedge outer_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum02_i <= '0;
-      sum02_q <= '0;
-      difference02_i <= '0;
-      difference02_q <= '0;
-    end else begin
-      sum02_i <= (butterfly_start ? ROUNDING : sum02_i) + 32'(butterfly_sum_i);
-      sum02_q <= (butterfly_start ? ROUNDING : sum02_q) + 32'(butterfly_sum_q);
-      difference02_i <= (butterfly_start ? ROUNDING : difference02_i) + 32'(butterfly_difference_i);
-      difference02_q <= (butterfly_start ? ROUNDING : difference02_q) + 32'(butterfly_difference_q);
+  clock_gate u_inner_low_gate (
+    .clk       (clk),
+    .enable    ((product_valid && product_second) || inner_clear),
+    .test_mode (test_mode),
+    .gclk      (inner_low_gclk)
+  );
+
+  clock_gate u_inner_high_gate (
+    .clk       (clk),
+    .enable    ((late_valid && late_second) || high_inner_clear),
+    .test_mode (test_mode),
+    .gclk      (inner_high_gclk)
+  );
+
+  // Sums in order sum02, difference02, sum13, difference13, each I then Q
+  logic [15:0] sum_low [8];
+  logic [14:0] sum_high [8];
+
+  for (genvar s = 0; s < 8; s++) begin : g_sum
+    localparam int PART = s % 2;
+    localparam logic SUBTRACT = (s / 2) % 2 == 1;
+    localparam logic OUTER = s < 4;
+    localparam logic [15:0] ROUNDING = OUTER ? 16'h4000 : 16'h0000;
+
+    logic        low_gclk;
+    logic        high_gclk;
+    logic        low_clear;
+    logic        high_clear;
+    logic [15:0] low;
+    logic [1:0]  carry;
+    logic [14:0] high;
+    logic [15:0] low_addend;
+    logic [17:0] low_total;
+    logic [14:0] high_first;
+    logic [14:0] high_second;
+
+    assign low_gclk = OUTER ? outer_low_gclk : inner_low_gclk;
+    assign high_gclk = OUTER ? outer_high_gclk : inner_high_gclk;
+    assign low_clear = OUTER ? outer_clear : inner_clear;
+    assign high_clear = OUTER ? high_outer_clear : high_inner_clear;
+
+    // Subtraction as the inverse plus one, the one entering the low half
+    assign low_addend = SUBTRACT ? ~product_low[2 + PART] : product_low[2 + PART];
+    assign low_total = 18'(low) + 18'(product_low[PART]) + 18'(low_addend) + 18'(SUBTRACT);
+    assign high_first = {product_high[PART][13], product_high[PART]};
+    assign high_second = SUBTRACT ? ~{product_high[2 + PART][13], product_high[2 + PART]}
+                                  : {product_high[2 + PART][13], product_high[2 + PART]};
+
+    always_ff @(posedge low_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        low <= '0;
+        carry <= '0;
+      end else begin
+        low <= low_clear ? ROUNDING : low_total[15:0];
+        carry <= low_total[17:16];
+      end
     end
+
+    always_ff @(posedge high_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        high <= '0;
+      end else begin
+        high <= high_clear ? '0 : high + high_first + high_second + 15'(carry);
+      end
+    end
+
+    assign sum_low[s] = low;
+    assign sum_high[s] = high;
   end
 
-  always_ff @(posedge inner_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      sum13_i <= '0;
-      sum13_q <= '0;
-      difference13_i <= '0;
-      difference13_q <= '0;
-    end else begin
-      sum13_i <= (butterfly_start ? '0 : sum13_i) + 32'(butterfly_sum_i);
-      sum13_q <= (butterfly_start ? '0 : sum13_q) + 32'(butterfly_sum_q);
-      difference13_i <= (butterfly_start ? '0 : difference13_i) + 32'(butterfly_difference_i);
-      difference13_q <= (butterfly_start ? '0 : difference13_q) + 32'(butterfly_difference_q);
-    end
-  end
+  // Four-point transform, low half then high half
+  // y0 = (v0 + v2) + (v1 + v3), y1 = (v0 - v2) - j (v1 - v3), y3 = (v0 - v2) + j (v1 - v3), and each
+  // output is bits 30:15 of its sum. The low half keeps bit 15 and the carry.
+  localparam int TRANSFORM_OUTER [6] = '{0, 1, 2, 3, 2, 3};
+  localparam int TRANSFORM_INNER [6] = '{4, 5, 7, 6, 7, 6};
+  localparam logic TRANSFORM_SUBTRACT [6] = '{1'b0, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      total_valid <= 1'b0;
-      total_carrier <= '0;
-      total_first <= 1'b0;
-    end else begin
-      total_valid <= butterfly_valid && butterfly_second && butterfly_end;
-      total_carrier <= butterfly_carrier;
-      total_first <= butterfly_first;
-    end
-  end
+  logic               transform_gclk;
+  logic               output_gclk;
+  logic               transform_valid;
+  logic [2:0]         transform_carrier;
+  logic               transform_first;
+  logic signed [15:0] output_value [6];
 
-  // Four-point transform and output registers
-  logic output_gclk;
+  clock_gate u_transform_gate (
+    .clk       (clk),
+    .enable    (late_valid && late_second && late_end),
+    .test_mode (test_mode),
+    .gclk      (transform_gclk)
+  );
 
   clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (total_valid),
+    .enable    (transform_valid),
     .test_mode (test_mode),
     .gclk      (output_gclk)
   );
 
-  always_ff @(posedge output_gclk or negedge rst_n) begin
-    if (!rst_n) begin
-      fb_y0_i <= '0;
-      fb_y0_q <= '0;
-      fb_y1_i <= '0;
-      fb_y1_q <= '0;
-      fb_y3_i <= '0;
-      fb_y3_q <= '0;
-      fb_carrier <= '0;
-      fb_first <= 1'b0;
-    end else begin
-      fb_y0_i <= 16'((sum02_i + sum13_i) >>> 15);
-      fb_y0_q <= 16'((sum02_q + sum13_q) >>> 15);
-      fb_y1_i <= 16'((difference02_i - difference13_q) >>> 15);
-      fb_y1_q <= 16'((difference02_q + difference13_i) >>> 15);
-      fb_y3_i <= 16'((difference02_i + difference13_q) >>> 15);
-      fb_y3_q <= 16'((difference02_q - difference13_i) >>> 15);
-      fb_carrier <= total_carrier;
-      fb_first <= total_first;
+  for (genvar y = 0; y < 6; y++) begin : g_transform
+    localparam int OUTER_SUM = TRANSFORM_OUTER[y];
+    localparam int INNER_SUM = TRANSFORM_INNER[y];
+    localparam logic SUBTRACT = TRANSFORM_SUBTRACT[y];
+
+    logic [15:0] low_addend;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [16:0] low_total;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        low_bit;
+    logic        carry;
+    logic [14:0] high_addend;
+
+    assign low_addend = SUBTRACT ? ~sum_low[INNER_SUM] : sum_low[INNER_SUM];
+    assign low_total = 17'(sum_low[OUTER_SUM]) + 17'(low_addend) + 17'(SUBTRACT);
+    assign high_addend = SUBTRACT ? ~sum_high[INNER_SUM] : sum_high[INNER_SUM];
+
+    always_ff @(posedge transform_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        low_bit <= 1'b0;
+        carry <= 1'b0;
+      end else begin
+        low_bit <= low_total[15];
+        carry <= low_total[16];
+      end
+    end
+
+    always_ff @(posedge output_gclk or negedge rst_n) begin
+      if (!rst_n) begin
+        output_value[y] <= '0;
+      end else begin
+        output_value[y] <= {sum_high[OUTER_SUM] + high_addend + 15'(carry), low_bit};
+      end
     end
   end
 
+  assign fb_y0_i = output_value[0];
+  assign fb_y0_q = output_value[1];
+  assign fb_y1_i = output_value[2];
+  assign fb_y1_q = output_value[3];
+  assign fb_y3_i = output_value[4];
+  assign fb_y3_q = output_value[5];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      transform_valid <= 1'b0;
       fb_valid <= 1'b0;
     end else begin
-      fb_valid <= total_valid;
+      transform_valid <= late_valid && late_second && late_end;
+      fb_valid <= transform_valid;
+    end
+  end
+
+  always_ff @(posedge transform_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      transform_carrier <= '0;
+      transform_first <= 1'b0;
+    end else begin
+      transform_carrier <= late_carrier;
+      transform_first <= late_first;
+    end
+  end
+
+  always_ff @(posedge output_gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      fb_carrier <= '0;
+      fb_first <= 1'b0;
+    end else begin
+      fb_carrier <= transform_carrier;
+      fb_first <= transform_first;
     end
   end
 
@@ -722,7 +878,7 @@ module polyphase_filterbank #(
       assert (!write_any || (reading & carrier_mask(cic_carrier)) == '0);
       assert (!(clear_write && clear_active) || (reading & carrier_mask(clear_carrier)) == '0);
       assert (!(write_odd && |reading) || cic_slot == frame_slot);
-      assert (!(hold && $past(hold)) || !(even_men || odd_men));
+      assert (!(hold && $past(hold) && $past(hold, 2)) || !(even_men || odd_men));
     end
   end
   // verilator lint_on SYNCASYNCNET

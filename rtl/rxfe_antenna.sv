@@ -40,6 +40,35 @@ module rxfe_antenna #(
 
   assign scan_out = '0;
 
+  // Reset
+  // The rst_n pin arrives late in the cycle, so every unit but the configuration registers takes
+  // its reset from a synchronizer and leaves reset two cycles after the pin. The configuration
+  // registers stay on the pin, so a cfg_ access in the first cycle after the reset is taken.
+  // The units' clock gates are held open from the pin falling to the first edge after it rises,
+  // so every bank takes its reset value from the clock even in a simulation that starts with the
+  // synchronizer already low. A register of its own drives them, which keeps the gates off both the
+  // late pin and the synchronized reset tree.
+  logic synchronized_rst_n;
+  logic reset_released;
+  logic gates_open;
+
+  reset_sync u_reset_sync (
+    .clk       (clk),
+    .rst_n_in  (rst_n),
+    .test_mode (test_mode),
+    .rst_n_out (synchronized_rst_n)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_released <= 1'b0;
+    end else begin
+      reset_released <= 1'b1;
+    end
+  end
+
+  assign gates_open = test_mode || !reset_released;
+
   // Configuration and status
   logic [CARRIERS-1:0]      carrier_en;
   logic [32*CARRIERS-1:0]   nco_freq;
@@ -97,8 +126,8 @@ module rxfe_antenna #(
     .CARRIERS (CARRIERS)
   ) u_iq_input (
     .clk           (clk),
-    .rst_n         (rst_n),
-    .test_mode     (test_mode),
+    .rst_n         (synchronized_rst_n),
+    .test_mode     (gates_open),
     .iq_data       (iq_data),
     .iq_valid      (iq_valid),
     .hold          (hold),
@@ -138,8 +167,8 @@ module rxfe_antenna #(
     .CARRIERS (CARRIERS)
   ) u_nco_mixer (
     .clk         (clk),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
+    .rst_n       (synchronized_rst_n),
+    .test_mode   (gates_open),
     .smp_valid   (smp_valid),
     .smp_i       (smp_i),
     .smp_q       (smp_q),
@@ -161,8 +190,8 @@ module rxfe_antenna #(
     .CARRIERS (CARRIERS)
   ) u_cic (
     .clk         (clk),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
+    .rst_n       (synchronized_rst_n),
+    .test_mode   (gates_open),
     .mix_valid   (mix_valid),
     .mix_carrier (mix_carrier),
     .mix_first   (mix_first),
@@ -206,8 +235,8 @@ module rxfe_antenna #(
     .CARRIERS (CARRIERS)
   ) u_filterbank (
     .clk         (clk),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
+    .rst_n       (synchronized_rst_n),
+    .test_mode   (gates_open),
     .cic_valid   (cic_valid),
     .cic_carrier (cic_carrier),
     .cic_first   (cic_first),
@@ -296,8 +325,8 @@ module rxfe_antenna #(
     .CARRIERS (CARRIERS)
   ) u_lms (
     .clk            (clk),
-    .rst_n          (rst_n),
-    .test_mode      (test_mode),
+    .rst_n          (synchronized_rst_n),
+    .test_mode      (gates_open),
     .fb_valid       (fb_valid),
     .fb_carrier     (fb_carrier),
     .fb_first       (fb_first),
@@ -319,8 +348,8 @@ module rxfe_antenna #(
 
   gsm_output u_gsm_output (
     .clk             (clk),
-    .rst_n           (rst_n),
-    .test_mode       (test_mode),
+    .rst_n           (synchronized_rst_n),
+    .test_mode       (gates_open),
     .lms_valid       (lms_valid),
     .lms_carrier     (lms_carrier),
     .lms_i           (lms_i),
@@ -348,8 +377,8 @@ module rxfe_antenna #(
 
   grid_reorder u_reorder (
     .clk            (clk),
-    .rst_n          (rst_n),
-    .test_mode      (test_mode),
+    .rst_n          (synchronized_rst_n),
+    .test_mode      (gates_open),
     .grid_data      (grid_data),
     .grid_valid     (grid_valid),
     .grid_first     (grid_first),
@@ -386,8 +415,8 @@ module rxfe_antenna #(
   // Memory BIST
   mbist_engine u_mbist (
     .clk                (clk),
-    .rst_n              (rst_n),
-    .test_mode          (test_mode),
+    .rst_n              (synchronized_rst_n),
+    .test_mode          (gates_open),
     .mbist_start        (mbist_start),
     .hold               (hold),
     .mbist_done         (mbist_done),
@@ -416,7 +445,7 @@ module rxfe_antenna #(
   // SRAM datasheet rule: neither port is enabled at the edge before or after an A_BIST_EN change
   // verilator lint_off SYNCASYNCNET
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (synchronized_rst_n) begin
       assert (bist_en == $past(bist_en)
         || !(even_men || odd_men || rsram_men || even_bist_men || odd_bist_men || reorder_bist_men)
         && !$past(even_men || odd_men || rsram_men || even_bist_men || odd_bist_men || reorder_bist_men));

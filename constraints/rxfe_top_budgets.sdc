@@ -1,0 +1,44 @@
+# Port budgets of the top in normal operation, against the mean clock
+# arrival at the port registers, as parts of each port's own clock period
+
+source /opt/signoff/sdc.tcl
+
+# Antenna streams: I/Q 50% and grid 45% of 8.51 ns
+set core [at_mean_arrival clk]
+set iq_ports [get_ports {ant*_iq_data[*] ant*_iq_valid}]
+set grid_ports [get_ports {ant*_grid_data[*] ant*_grid_valid ant*_grid_first}]
+set_input_delay {*}$core -max 4.26 $iq_ports
+set_input_delay {*}$core -min 0.0 $iq_ports
+set_input_delay {*}$core -max 3.83 $grid_ports
+set_input_delay {*}$core -min 0.0 $grid_ports
+
+# LTE and GSM streams, 40%
+set_input_delay {*}$core -max 3.41 [get_ports gsm_tready]
+set_input_delay {*}$core -min 0.0 [get_ports gsm_tready]
+set stream_outputs [get_ports {lte_tdata[*] lte_tvalid lte_tuser lte_tlast gsm_tdata[*] gsm_tvalid gsm_tid[*] gsm_tdest[*]}]
+set_output_delay {*}$core -max 3.41 $stream_outputs
+set_output_delay {*}$core -min 0.0 $stream_outputs
+
+# Scan ports, 40% of the core clock
+set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$core -max 3.41 $scan_inputs
+set_input_delay {*}$core -min 0.0 $scan_inputs
+set_output_delay {*}$core -max 3.41 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+
+# APB3, 45% of 20 ns
+set apb [at_mean_arrival pclk]
+set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set apb_outputs [get_ports {prdata[*] pready pslverr}]
+set_input_delay {*}$apb -max 9.0 $apb_inputs
+set_input_delay {*}$apb -min 0.0 $apb_inputs
+set_output_delay {*}$apb -max 9.0 $apb_outputs
+set_output_delay {*}$apb -min 0.0 $apb_outputs
+
+# TAP user register, 50% of 100 ns
+set tap [at_mean_arrival tck]
+set tap_inputs [get_ports {tap_tdi tap_sel tap_capture tap_shift tap_update}]
+set_input_delay {*}$tap -max 50.0 $tap_inputs
+set_input_delay {*}$tap -min 0.0 $tap_inputs
+set_output_delay {*}$tap -max 50.0 [get_ports tap_tdo]
+set_output_delay {*}$tap -min 0.0 [get_ports tap_tdo]

@@ -1,0 +1,34 @@
+# Top, scan shift at 20 MHz on every clock
+
+create_clock -name clk -period 50.0 [get_ports clk]
+create_clock -name pclk -period 50.0 [get_ports pclk]
+create_clock -name tck -period 50.0 [get_ports tck]
+
+# Shift holds the chains in shift, the clock gates open and the reset
+# synchronizers bypassed.
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/rxfe_top_electrical.sdc
+source constraints/rxfe_top_crossings.sdc
+
+# Port budgets, 40% of 50 ns on every port, against the core clock, or the
+# port's own clock for APB and TAP
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+set tap [at_mean_arrival tck]
+set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
+set tap_inputs [get_ports {tap_tdi tap_sel tap_capture tap_shift tap_update}]
+set core_inputs [get_ports {ant*_iq_data[*] ant*_iq_valid ant*_grid_data[*] ant*_grid_valid ant*_grid_first
+  gsm_tready scan_en test_mode scan_in[*]}]
+set core_outputs [get_ports {lte_tdata[*] lte_tvalid lte_tuser lte_tlast gsm_tdata[*] gsm_tvalid gsm_tid[*]
+  gsm_tdest[*] scan_out[*]}]
+set apb_outputs [get_ports {prdata[*] pready pslverr}]
+foreach {reference inputs outputs} [list $core $core_inputs $core_outputs $apb $apb_inputs $apb_outputs \
+    $tap $tap_inputs [get_ports tap_tdo]] {
+  set_input_delay {*}$reference -max 20.0 $inputs
+  set_input_delay {*}$reference -min 0.0 $inputs
+  set_output_delay {*}$reference -max 20.0 $outputs
+  set_output_delay {*}$reference -min 0.0 $outputs
+}

@@ -1,0 +1,143 @@
+# Physical flow of the antenna partition and the top, through ORFS
+#
+# Each stage leaves a stamp, and a stamp depends on the stage before it and on
+# the stage's own scripts, so make restarts from the first stage whose inputs
+# changed. ORFS keeps its databases under build/flow/BLOCK/results.
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD := $(FLOW_ROOT)/build/flow
+NUM_CORES ?= 8
+OPENROAD ?= openroad
+
+# RTL file lists, from the design descriptions when the lead has written them
+TOP_ONLY_UNITS := lte_interleave gsm_merge apb_slave control_regs tap_user_register mbist_controller reset_pipeline rxfe_top
+json_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+ifneq ($(wildcard $(FLOW_ROOT)/designs/rxfe_antenna.json),)
+  ANTENNA_RTL ?= $(addprefix $(FLOW_ROOT)/,$(call json_files,$(FLOW_ROOT)/designs/rxfe_antenna.json))
+else
+  ANTENNA_RTL ?= $(filter-out $(foreach unit,$(TOP_ONLY_UNITS),%/$(unit).sv),$(wildcard $(FLOW_ROOT)/rtl/*.sv))
+endif
+ifneq ($(wildcard $(FLOW_ROOT)/designs/rxfe_top.json),)
+  TOP_RTL ?= $(addprefix $(FLOW_ROOT)/,$(call json_files,$(FLOW_ROOT)/designs/rxfe_top.json))
+else
+  TOP_RTL ?= $(wildcard $(FLOW_ROOT)/rtl/*.sv)
+endif
+
+COMMON_TCL := $(wildcard $(FLOW_ROOT)/flow/common/*.tcl)
+ANTENNA_DIR := $(FLOW_BUILD)/rxfe_antenna
+ANTENNA_RESULTS := $(ANTENNA_DIR)/results/ihp-sg13g2/rxfe_antenna/base
+ANTENNA_FLOW := $(FLOW_ROOT)/flow/rxfe_antenna
+ANTENNA_STAGE ?= 3_place
+ANTENNA_SDC := $(wildcard $(FLOW_ROOT)/constraints/rxfe_antenna_*.sdc)
+TOP_DIR := $(FLOW_BUILD)/rxfe_top
+TOP_RESULTS := $(TOP_DIR)/results/ihp-sg13g2/rxfe_top/base
+TOP_FLOW := $(FLOW_ROOT)/flow/rxfe_top
+TOP_SDC := $(wildcard $(FLOW_ROOT)/constraints/rxfe_top_*.sdc)
+
+# One ORFS make per block. It must run from the repository root, where the
+# SDC files find the pieces that they source.
+orfs = env RXFE_RTL_FILES="$(2)" $(MAKE) --no-print-directory \
+  -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(FLOW_BUILD)/$(1) NUM_CORES=$(NUM_CORES)
+timed = /usr/bin/time -f "$(1) %e s" -a -o $(FLOW_BUILD)/$(2)/times.txt
+
+.PHONY: synth-antenna floorplan-antenna place-antenna timing-antenna check-floorplan \
+        check-floorplan-bad cts-antenna route-antenna abstract-antenna synth-top timing-top flow-clean
+
+# Antenna partition
+synth-antenna: $(ANTENNA_DIR)/synth.done
+floorplan-antenna: $(ANTENNA_DIR)/floorplan.done
+place-antenna: $(ANTENNA_DIR)/place.done $(ANTENNA_DIR)/timing.txt
+timing-antenna: $(ANTENNA_DIR)/timing.txt
+cts-antenna: $(ANTENNA_DIR)/cts.done
+route-antenna: $(ANTENNA_DIR)/route.done
+
+$(ANTENNA_DIR)/synth.done: $(ANTENNA_RTL) $(ANTENNA_FLOW)/config.mk $(ANTENNA_SDC)
+	mkdir -p $(ANTENNA_DIR)
+	$(call orfs,rxfe_antenna,$(ANTENNA_RTL)) clean_synth
+	$(call timed,synth,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-yosys-canonicalize do-yosys do-1_synth
+	DATABASE=$(ANTENNA_RESULTS)/1_synth.odb $(OPENROAD) -exit -no_init -no_splash $(FLOW_ROOT)/flow/common/count_cells.tcl \
+	  > $(ANTENNA_DIR)/cells.txt
+	cat $(ANTENNA_DIR)/cells.txt
+	touch $@
+
+$(ANTENNA_DIR)/floorplan.done: $(ANTENNA_DIR)/synth.done $(COMMON_TCL) \
+    $(addprefix $(ANTENNA_FLOW)/,setup.tcl floorplan.tcl macros.tcl rows.tcl pdn.tcl)
+	$(call timed,floorplan,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-floorplan
+	touch $@
+
+# Global and legal placement, each checked for macros and supplies, then the
+# constraints of every mode against the placed partition
+$(ANTENNA_DIR)/place.done: $(ANTENNA_DIR)/floorplan.done $(COMMON_TCL) \
+    $(addprefix $(ANTENNA_FLOW)/,pins.tcl place.tcl place_check.tcl)
+	$(call timed,global_place,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call timed,detail_place,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	for mode in func shift mbist; do \
+	  env DATABASE=$(ANTENNA_RESULTS)/3_place.odb SDC=constraints/rxfe_antenna_$$mode.sdc \
+	  $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/check_design.tcl \
+	    RUN_LOG_NAME_STEM=3_check_$$mode || exit 1; \
+	done
+	cp $(ANTENNA_RESULTS)/3_place.odb $(ANTENNA_DIR)/3_place.odb
+	touch $@
+
+$(ANTENNA_DIR)/timing.txt: $(ANTENNA_DIR)/place.done $(FLOW_ROOT)/flow/common/report_timing.tcl
+	env DATABASE=$(ANTENNA_RESULTS)/3_place.odb SDC=constraints/rxfe_antenna_func.sdc REPORT=$@ \
+	  $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing
+	grep -E "^(wns|tns|hold)" $@
+
+$(ANTENNA_DIR)/cts.done: $(ANTENNA_DIR)/place.done $(ANTENNA_FLOW)/cts.tcl
+	$(call timed,cts,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-cts
+	touch $@
+
+$(ANTENNA_DIR)/route.done: $(ANTENNA_DIR)/cts.done $(ANTENNA_FLOW)/route.tcl
+	$(call timed,route,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-route
+	touch $@
+
+# Partition abstract for the top, one timing view a session, because with
+# both corners loaded the fast view gets the slow clock-to-output. Each view
+# gets a library name of its own, or the second one read is dropped.
+abstract-antenna: $(ANTENNA_DIR)/abstract.done
+
+$(ANTENNA_DIR)/abstract.done: $(ANTENNA_DIR)/place.done
+	for corner in slow fast; do \
+	  $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-generate_abstract ABSTRACT_SOURCE=$(ANTENNA_STAGE) CORNERS=$$corner \
+	  || exit 1; \
+	  sed -i '1s/^library (rxfe_antenna)/library (rxfe_antenna_'$$corner')/' $(ANTENNA_RESULTS)/rxfe_antenna_$$corner.lib; \
+	done
+	touch $@
+
+# Floorplan check on the placed partition, and once on a broken copy
+check-floorplan: $(ANTENNA_DIR)/place.done
+	cd $(FLOW_ROOT) && $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py \
+	  --database $(ANTENNA_DIR)/3_place.odb --config flow/rxfe_antenna/config.mk
+
+check-floorplan-bad: $(ANTENNA_DIR)/place.done
+	cd $(FLOW_ROOT) && $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py \
+	  --database $(ANTENNA_DIR)/3_place.odb --config flow/rxfe_antenna/config.mk \
+	  --break odd_sram_pins_south > $(ANTENNA_DIR)/check_bad.log 2>&1; \
+	status=$$?; cat $(ANTENNA_DIR)/check_bad.log; \
+	if [ $$status -eq 0 ]; then echo "broken floorplan passed the check"; exit 1; fi
+
+# Top: its own logic, with the partition as a black box
+synth-top: $(TOP_DIR)/synth.done
+timing-top: $(TOP_DIR)/timing.txt
+
+$(TOP_DIR)/synth.done: $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth.tcl $(TOP_SDC) $(ANTENNA_DIR)/abstract.done
+	mkdir -p $(TOP_DIR)
+	$(call orfs,rxfe_top,$(TOP_RTL)) clean_synth
+	$(call timed,synth,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(TOP_RESULTS)/1_2_yosys.v $(TOP_DIR)/1_synth.v
+	DATABASE=$(TOP_RESULTS)/1_synth.odb $(OPENROAD) -exit -no_init -no_splash $(FLOW_ROOT)/flow/common/count_cells.tcl \
+	  > $(TOP_DIR)/cells.txt
+	cat $(TOP_DIR)/cells.txt
+	touch $@
+
+$(TOP_DIR)/timing.txt: $(TOP_DIR)/synth.done $(FLOW_ROOT)/flow/common/report_timing.tcl
+	env DATABASE=$(TOP_RESULTS)/1_synth.odb SDC=constraints/rxfe_top_func.sdc REPORT=$@ \
+	  $(call orfs,rxfe_top,$(TOP_RTL)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing
+	grep -E "^(wns|tns|hold)" $@
+
+flow-clean:
+	rm -rf $(ANTENNA_DIR) $(TOP_DIR)

@@ -1,0 +1,10 @@
+# Stop at placement on an illegal macro or an unconnected supply pin
+# Runs after global placement and after legal placement.
+
+source $::env(RXFE_FLOW_DIR)/common/checks.tcl
+
+# Port and repair buffers come in after the grid
+global_connect
+
+check_macros
+check_supplies

@@ -1,0 +1,11 @@
+# Timing repair after the clock tree
+# The port budgets count from the mean clock arrival at the registers, which
+# only the built tree gives, so the constraints are read again first.
+
+set ::clock_tree_built 1
+read_sdc $::env(RXFE_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+global_connect

@@ -1,0 +1,36 @@
+# Partitions of the top
+# The four partitions stand in a row under the north corridor, u_ant0 to
+# u_ant3 from west to east, with 40 um channels between them. The top's own
+# logic fills the strip along the south edge.
+
+set block [ord::get_db_block]
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set corridor [expr {40 * $micron}]
+
+set partitions {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "rxfe_antenna"} { lappend partitions $inst }
+}
+set partitions [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $partitions]
+if {[llength $partitions] != 4} {
+  utl::error FLW 960 "expected four rxfe_antenna instances, found [llength $partitions]"
+}
+
+# The channels share what the partitions leave of the core's width, about
+# 40 um each once the core is on the site grid.
+set width [[[lindex $partitions 0] getMaster] getWidth]
+set channel [expr {([$core dx] - 4 * $width) / 3}]
+if {$channel < 38 * $micron} {
+  utl::error FLW 961 "channels of [expr {double($channel) / $micron}] um between partitions"
+}
+
+set x [$core xMin]
+foreach inst $partitions {
+  set master [$inst getMaster]
+  set y [expr {[$core yMax] - $corridor - [$master getHeight]}]
+  place_macro -macro_name [$inst getName] \
+    -location [list [expr {double($x) / $micron}] [expr {double($y) / $micron}]] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [$master getWidth] + $channel}]
+}

@@ -1,0 +1,25 @@
+# Power grid of the top
+#
+# TopMetal2 straps cross the whole die and carry only power. They reach the
+# partitions' TopMetal1 supply pins through a macro grid, and the top's own
+# TopMetal1 straps in the channels and the south strip. Metal1 rails feed the
+# top's cells. VDD and VSS enter at five TopMetal2 taps that the chip's core
+# ring fixes.
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 23.0 -pitch 50.4 -offset 12.6
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 14.0 -pitch 40.0 -offset 10.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Partitions, joined at their TopMetal1 pins
+define_pdn_grid -name partition -macro -cells rxfe_antenna -grid_over_boundary
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}
