@@ -49,7 +49,8 @@
       "+test=carrier",
       "+test=errors",
       "+test=framing",
-      "+test=bist"
+      "+test=bist",
+      "+test=reenable"
     ]
   },
   "spec": "doc/specification.rst",

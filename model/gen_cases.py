@@ -79,6 +79,7 @@ class Segment:
         self.masks = None          # function (carriers) -> mask per leaving symbol, or one mask
         self.committed = None      # function (carriers) -> mask committed before traffic
         self.carrier_plan = None   # function (carriers) -> (enable mask, start frames, stop frames)
+        self.restart = None        # function (carriers) -> (carrier, frame, frames before a weight read)
         self.zero_lanes = {}       # antenna -> set of leaving symbols whose lane is zero
         self.params = []
 
@@ -200,7 +201,21 @@ def gsm_for_antenna(segment, antenna, carriers, plan):
             frames = [first + k for k in range(len(samples))]
         outputs.append((samples, frames))
     weights = [[join_sample(pair) for pair in result["weights"][carrier]] for carrier in range(carriers)]
-    return outputs, weights
+
+    # a carrier enabled again starts from zero state, as a fresh activation at that frame
+    snapshots = []
+    if segment.restart:
+        carrier, frame, settled = segment.restart(carriers)
+        snapshots.extend(weights[carrier])
+        starts = [None] * carriers
+        starts[carrier] = frame
+        again = model.antenna_dsp(accepted, carriers, frequencies, steps, starts)
+        samples, frames = outputs[carrier]
+        outputs[carrier] = (samples + again["gsm"][carrier], frames + again["frames"][carrier])
+        weights[carrier] = [join_sample(pair) for pair in again["weights"][carrier]]
+        early = model.antenna_dsp(accepted[:FRAME * (frame + settled)], carriers, frequencies, steps, starts)
+        snapshots.extend(join_sample(pair) for pair in early["weights"][carrier])
+    return outputs, weights, snapshots
 
 
 class Writer:
@@ -282,7 +297,12 @@ def build(name, segments, antennas, params, carriers):
         for antenna in range(antennas):
             if not segment.iq:
                 break
-            outputs, weights = gsm_for_antenna(segment, antenna, carriers, plan)
+            outputs, weights, snapshots = gsm_for_antenna(segment, antenna, carriers, plan)
+            if snapshots and antenna == 0:
+                if not any(snapshots[:4]):
+                    raise SystemExit(f"{name} (C={carriers}): the weights are still zero when the carrier stops")
+                for index, value in enumerate(snapshots):
+                    setup[base + 23 + len(segment.params) + index] = value
             for carrier, (samples, frames) in enumerate(outputs):
                 for pair, frame in zip(samples, frames):
                     value = (number << 56) | (antenna << 52) | (carrier << 48) | ((frame & 0xFFFF) << 32)
@@ -520,6 +540,32 @@ def antenna_errors(seed):
     return [segment], [2000, 2300, 4000, 4500, 4600, 4700]
 
 
+REENABLE_CARRIER = 1
+
+
+def reenable_plan(carriers):
+    enable = ((1 << carriers) - 1) & ~(1 << REENABLE_CARRIER)
+    starts = [0] * carriers
+    stops = [None] * carriers
+    starts[REENABLE_CARRIER] = (810 + FRAME - 1) // FRAME
+    stops[REENABLE_CARRIER] = (2120 + FRAME - 1) // FRAME
+    return (enable, starts, stops)
+
+
+def antenna_reenable(seed):
+    rng = random.Random(seed)
+    segment = Segment(1)
+    segment.add_iq(rng, 810)
+    segment.add_iq(rng, 1310, skip=27)
+    segment.add_iq(rng, 780, skip=27)
+    segment.add_iq(rng, 396, skip=27)
+    segment.add_iq(rng, 504, skip=60)
+    segment.carrier_plan = reenable_plan
+    segment.restart = lambda carriers: (REENABLE_CARRIER, (2900 + FRAME - 1) // FRAME, 12)
+    # I/Q samples before the enable, the disable, the second enable and the weight read, then the carrier
+    return [segment], [810, 2120, 2900, 3296, REENABLE_CARRIER]
+
+
 def antenna_framing(seed):
     rng = random.Random(seed)
     segment = Segment(1)
@@ -558,6 +604,7 @@ def main():
         "errors": antenna_errors(205),
         "framing": antenna_framing(206),
         "bist": bist(1, 207),
+        "reenable": antenna_reenable(208),
     }
     for name, (segments, params) in top.items():
         write_scenario("top", name, segments, params)

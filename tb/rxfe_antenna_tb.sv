@@ -535,6 +535,71 @@ module rxfe_antenna_tb;
     check_final(0);
   endtask
 
+  task automatic check_weights(input int carrier, input int first_word, input string when);
+    logic [31:0] value;
+    for (int j = 0; j < 4; j++) begin
+      cfg_read(LMS_WEIGHT + 8'(16 * carrier + 4 * j), value);
+      check_value($sformatf("LMS_WEIGHT carrier %0d weight %0d %s", carrier, j, when), value,
+                  segment_word(0, first_word + j));
+    end
+  endtask
+
+  task automatic check_pause(input string where);
+    if (cycle + 8 > iq_due_cycle) report_error($sformatf("the I/Q pause %s is too short", where));
+  endtask
+
+  task automatic test_reenable();
+    logic [31:0] all_carriers;
+    logic [31:0] others;
+    logic [31:0] value;
+    int carrier;
+    int stop_sample;
+    carrier = parameter_word(4);
+    all_carriers = 32'((1 << carriers) - 1);
+    others = all_carriers & ~(32'd1 << carrier);
+    configure(0);
+    start_traffic(0);
+
+    // first activation in mid-frame
+    wait_iq_sample(parameter_word(0));
+    cfg_write(CARRIER_EN, all_carriers);
+    wait_cycles(50);
+    cfg_read(CARRIER_ST, value);
+    if (value[2 * carrier +: 2] != 2'd2) report_error($sformatf("CARRIER_ST 0x%0h: carrier not armed", value));
+    check_pause("around the enable");
+
+    // disabled in mid-frame, it runs to the end of that frame
+    wait_iq_sample(parameter_word(1));
+    cfg_write(CARRIER_EN, others);
+    cfg_read(CARRIER_ST, value);
+    if (value[2 * carrier +: 2] != 2'd3) report_error("carrier stopped before the end of its frame");
+    check_pause("around the disable");
+    stop_sample = (parameter_word(1) + FRAME_SAMPLES - 1) / FRAME_SAMPLES * FRAME_SAMPLES;
+    wait_iq_sample(stop_sample + 1);
+    wait_cycles(20);
+    cfg_read(CARRIER_ST, value);
+    if (value[2 * carrier +: 2] != 2'd0) report_error($sformatf("CARRIER_ST 0x%0h: carrier not off", value));
+
+    // enabled again: the old weights show until the first update
+    wait_iq_sample(parameter_word(2));
+    cfg_write(CARRIER_EN, all_carriers);
+    check_weights(carrier, 23, "before the restart");
+    wait_cycles(40);
+    cfg_read(CARRIER_ST, value);
+    if (value[2 * carrier +: 2] != 2'd2) report_error($sformatf("CARRIER_ST 0x%0h: carrier not armed again", value));
+    check_pause("around the second enable");
+
+    // weights after the first frames of the restart
+    wait_iq_sample(parameter_word(3));
+    wait_cycles(300);
+    check_weights(carrier, 27, "after the first frames of the restart");
+    check_pause("before the weight read");
+
+    wait_segment(0, 20000);
+    check_status_clean();
+    check_final(0);
+  endtask
+
   task automatic test_errors();
     configure(0);
     ready_mode = 3;
@@ -669,6 +734,7 @@ module rxfe_antenna_tb;
       "errors": test_errors();
       "framing": test_framing();
       "bist": test_bist();
+      "reenable": test_reenable();
       default: report_error({"unknown test ", test_name});
     endcase
     finish_run();
