@@ -519,8 +519,13 @@ While it is low:
 - an APB access completes with ``pslverr`` and has no effect;
 - Update-DR of the TAP register is ignored.
 
-After it ends, the partitions clear their delay lines for 64 cycles and drop
-I/Q samples meanwhile, and the reorder waits for ``grid_first``. Its minimum
+Inside each partition the reset passes through a two-stage ``reset_sync``
+once more, so that the reset tree has a whole cycle. Counting the first rising
+edge that sees the partition's ``rst_n`` high as edge 1, the units leave reset
+at edge 3 (the configuration registers at edge 1), inputs are ignored at edges
+1 and 2, the delay lines are cleared while I/Q samples are dropped and counted
+at edges 3 to 65, and the first I/Q sample is accepted at edge 66. The reorder
+waits for ``grid_first``. Its minimum
 length is 48 ``clk`` cycles (408 ns), so that the TAP register's synchronizer
 sees it (at most three ``tck`` cycles, 300 ns) and the APB side sees it and
 withdraws a pending request (at most four ``pclk`` cycles, 80 ns).

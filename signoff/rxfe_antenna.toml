@@ -33,3 +33,58 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched by location after global placement"
+
+
+# Port budgets, derived from the top's budgets and its wires to each port (constraints/rxfe_antenna_budgets.sdc)
+[[timing.port]]
+name = ["iq_data*", "iq_valid"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.60]
+
+[[timing.port]]
+name = ["grid_data*", "grid_valid", "grid_first"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.20]
+
+[[timing.port]]
+name = ["gsm_out_ready"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 2.70]
+
+[[timing.port]]
+name = ["cfg_wr", "cfg_rd", "cfg_addr*", "cfg_wdata*", "mbist_start", "rst_n"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.25]
+
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*", "scan_out*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 6.80]
+output_ns = [0.0, 6.80]
+
+[[timing.port]]
+name = ["grid_out_*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 1.70]
+
+[[timing.port]]
+name = ["gsm_out_data*", "gsm_out_valid", "gsm_out_carrier*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 2.55]
+
+[[timing.port]]
+name = ["cfg_rdata*", "mbist_done", "mbist_fail*", "status_flags*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 3.60]
+
+# Scan shift, 50% of 50 ns on every port
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 10.0

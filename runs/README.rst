@@ -1,0 +1,43 @@
+Runs
+====
+
+One line a run that decided something, newest last. WNS and TNS are slow-corner
+setup in ``func`` with the parasitics of the stage named, hold is the fast
+corner. Overflow and DRC are given once routing exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 10 10 10 10 10 20
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2), record
+   * - partition run 1 (CARRIERS 4)
+     - detailed placement
+     - -6.026
+     - -6,405
+     - not judged
+     - not routed
+     - not routed
+     - 694,857 at synthesis; first_synthesis.rst
+   * - partition run 2 (CARRIERS 3)
+     - detailed placement
+     - -4.935
+     - -4,222
+     - -0.292 (no tree)
+     - not routed
+     - not routed
+     - 641,312 at synthesis; first_placement.rst
+   * - top own logic, synthesis
+     - synthesis, no wires
+     - +0.046
+     - 0
+     - not judged
+     - not placed
+     - not placed
+     - 223,701
