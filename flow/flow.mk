@@ -42,7 +42,7 @@ orfs = env RXFE_RTL_FILES="$(2)" $(MAKE) --no-print-directory \
 timed = /usr/bin/time -f "$(1) %e s" -a -o $(FLOW_BUILD)/$(2)/times.txt
 
 .PHONY: synth-antenna floorplan-antenna place-antenna timing-antenna check-floorplan \
-        check-floorplan-bad cts-antenna route-antenna abstract-antenna synth-top timing-top flow-clean
+        check-floorplan-bad cts-antenna route-antenna abstract-antenna synth-top timing-top floorplan-top flow-clean
 
 # Antenna partition
 synth-antenna: $(ANTENNA_DIR)/synth.done
@@ -89,6 +89,10 @@ $(ANTENNA_DIR)/timing.txt: $(ANTENNA_DIR)/place.done $(FLOW_ROOT)/flow/common/re
 
 $(ANTENNA_DIR)/cts.done: $(ANTENNA_DIR)/place.done $(ANTENNA_FLOW)/cts.tcl
 	$(call timed,cts,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-cts
+	env DATABASE=$(ANTENNA_RESULTS)/4_cts.odb SDC=constraints/rxfe_antenna_func.sdc CLOCK_TREE_BUILT=1 \
+	  REPORT=$(ANTENNA_DIR)/cts_timing.txt $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=cts_timing
+	grep -E "^(wns|tns|hold)" $(ANTENNA_DIR)/cts_timing.txt
 	touch $@
 
 $(ANTENNA_DIR)/route.done: $(ANTENNA_DIR)/cts.done $(ANTENNA_FLOW)/route.tcl
@@ -101,7 +105,7 @@ $(ANTENNA_DIR)/route.done: $(ANTENNA_DIR)/cts.done $(ANTENNA_FLOW)/route.tcl
 abstract-antenna: $(ANTENNA_DIR)/abstract.done
 
 $(ANTENNA_DIR)/abstract.done: $(ANTENNA_DIR)/place.done
-	for corner in slow fast; do \
+	for corner in slow fast typ; do \
 	  $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-generate_abstract ABSTRACT_SOURCE=$(ANTENNA_STAGE) CORNERS=$$corner \
 	  || exit 1; \
 	  sed -i '1s/^library (rxfe_antenna)/library (rxfe_antenna_'$$corner')/' $(ANTENNA_RESULTS)/rxfe_antenna_$$corner.lib; \
@@ -123,6 +127,7 @@ check-floorplan-bad: $(ANTENNA_DIR)/place.done
 # Top: its own logic, with the partition as a black box
 synth-top: $(TOP_DIR)/synth.done
 timing-top: $(TOP_DIR)/timing.txt
+floorplan-top: $(TOP_DIR)/floorplan.done
 
 $(TOP_DIR)/synth.done: $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth.tcl $(TOP_SDC) $(ANTENNA_DIR)/abstract.done
 	mkdir -p $(TOP_DIR)
@@ -138,6 +143,10 @@ $(TOP_DIR)/timing.txt: $(TOP_DIR)/synth.done $(FLOW_ROOT)/flow/common/report_tim
 	env DATABASE=$(TOP_RESULTS)/1_synth.odb SDC=constraints/rxfe_top_func.sdc REPORT=$@ \
 	  $(call orfs,rxfe_top,$(TOP_RTL)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing
 	grep -E "^(wns|tns|hold)" $@
+
+$(TOP_DIR)/floorplan.done: $(TOP_DIR)/synth.done $(addprefix $(TOP_FLOW)/,macros.tcl pdn.tcl)
+	$(call timed,floorplan,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-floorplan
+	touch $@
 
 flow-clean:
 	rm -rf $(ANTENNA_DIR) $(TOP_DIR)

@@ -151,7 +151,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--database", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--utilization", type=float, default=56.0)
+    parser.add_argument("--utilization", type=float, help="target in percent; default UTILIZATION_TARGET of the config")
     parser.add_argument("--below", type=float, default=6.0,
                         help="points below the target allowed before the tree and timing repair")
     parser.add_argument("--above", type=float, default=2.0)
@@ -185,7 +185,8 @@ def main():
         elif not master.isFiller():
             cell_area += area
     utilization = 100 * (cell_area + macro_area) / core_area
-    low, high = args.utilization - args.below, args.utilization + args.above
+    target = args.utilization or float(settings["UTILIZATION_TARGET"])
+    low, high = target - args.below, target + args.above
     report.check("utilization", low <= utilization <= high,
                  f"{utilization:.1f}% ({cell_area:.0f} um2 cells, {macro_area:.0f} um2 SRAM, "
                  f"{core.dx() / micron:.1f} x {core.dy() / micron:.1f} um core), allowed {low:.0f} to {high:.0f}%")

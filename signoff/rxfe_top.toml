@@ -27,6 +27,13 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# Antenna partition, hardened and placed four times
+[[macro]]
+name = "rxfe_antenna"
+lef = "build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/rxfe_antenna.lef"
+gds = "build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/6_final.gds"
+lib = { slow = "build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/rxfe_antenna_slow.lib", typical = "build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/rxfe_antenna_typ.lib", fast = "build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/rxfe_antenna_fast.lib" }
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

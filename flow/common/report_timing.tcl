@@ -3,6 +3,11 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(DATABASE)
+
+# After the tree the port budgets count from the registers' clock arrival
+if {[env_var_equals CLOCK_TREE_BUILT 1]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 

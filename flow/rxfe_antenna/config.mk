@@ -36,8 +36,6 @@ export LIB_FILES = $(SLOW_LIB_FILES)
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8510
 export REMOVE_ABC_BUFFERS = 1
-export SYNTH_HIERARCHICAL ?= 0
-export TNS_END_PERCENT = 100
 
 # Floorplan
 # The outline follows the first synthesis. CORE_WIDTH and CORE_HEIGHT keep
@@ -47,12 +45,11 @@ CORE_HEIGHT ?= 1140
 CORE_EDGE = 10
 export DIE_AREA = 0 0 $(shell echo "$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_EDGE)" | awk '{print $$1 + 2 * $$3, $$2 + 2 * $$3}')
 export CORE_AREA = $(CORE_EDGE) $(CORE_EDGE) $(shell echo "$(CORE_WIDTH) $(CORE_HEIGHT) $(CORE_EDGE)" | awk '{print $$1 + $$3, $$2 + $$3}')
-export UTILIZATION_TARGET = 56
+UTILIZATION_TARGET = 56
 
 export MAKE_TRACKS = $(RXFE_FLOW_DIR)/common/tracks.tcl
 export POST_FLOORPLAN_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/macros.tcl
-export MACRO_PLACE_HALO = 12 12
 export TAPCELL_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/rows.tcl
 export PDN_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/pins.tcl
@@ -62,7 +59,6 @@ export IO_PLACER_H = Metal3
 # Placement
 export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN = 0
-export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/place_check.tcl
 export POST_DETAIL_PLACE_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/place_check.tcl
@@ -73,7 +69,6 @@ export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
-export SETUP_SLACK_MARGIN = 0.0
 
 # Routing
 export MIN_ROUTING_LAYER = Metal2

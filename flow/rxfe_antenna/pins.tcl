@@ -1,6 +1,4 @@
-# Pin sides of the antenna partition
-# Inputs on the north edge above the unit that takes them, outputs on the
-# south edge. Each group gets its share of the edge, from west to east.
+# Pin sides of the antenna partition, from the groups in setup.tcl
 
 source $::env(RXFE_FLOW_DIR)/rxfe_antenna/setup.tcl
 

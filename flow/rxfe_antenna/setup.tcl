@@ -21,12 +21,11 @@ proc find_sram {role} {
   return [lindex $matches 0]
 }
 
-# Heights of the logic bands in the SRAM column, from the south, as parts of
-# the height that the SRAMs leave free
+# Heights of the logic bands in the SRAM column, as parts of the height that
+# the SRAMs leave free. The front end takes the rest, 46%.
 set ::band_share {
-  reorder   0.20
-  filter    0.34
-  front_end 0.46
+  reorder 0.20
+  filter  0.34
 }
 
 # Halo around each SRAM, in um

@@ -32,14 +32,13 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(ADDITIONAL_SLOW_LIBS)
 export FAST_LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(ADDITIONAL_FAST_LIBS)
 
-# Synthesis maps at the slow corner. It reads the partition as a black box of
-# its RTL, since the Liberty view has no parameter for the RTL's CARRIERS.
+# Synthesis
+# It maps at the slow corner, and reads the partition as a black box of its
+# RTL, since the partition's Liberty view has no parameter for CARRIERS.
 export LIB_FILES = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS)
 export ADDITIONAL_LIBS = $(SRAM_SLOW_LIBS)
 export SYNTH_BLACKBOXES = rxfe_antenna
 export SYNTH_CANONICALIZE_TCL = $(RXFE_FLOW_DIR)/rxfe_top/synth.tcl
-
-# Synthesis
 export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 8510
 export REMOVE_ABC_BUFFERS = 1

@@ -18,9 +18,10 @@ if {[llength $partitions] != 4} {
 }
 
 # The channels share what the partitions leave of the core's width, about
-# 40 um each once the core is on the site grid.
+# 40 um each, on the site grid.
 set width [[[lindex $partitions 0] getMaster] getWidth]
-set channel [expr {([$core dx] - 4 * $width) / 3}]
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set channel [expr {([$core dx] - 4 * $width) / 3 / $site * $site}]
 if {$channel < 38 * $micron} {
   utl::error FLW 961 "channels of [expr {double($channel) / $micron}] um between partitions"
 }
