@@ -93,7 +93,8 @@
   "model": "model/rxfe_model.py",
   "macros": [
     "RM_IHPSG13_1P_64x64_c2_bm_bist",
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "rxfe_antenna"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

@@ -23,7 +23,7 @@ reading of the plan, after the first RTL.
      - serious
      - The core is sized from the first synthesis' measured area at 56%
        (see the specification's floorplan section).
-     - floorplan check in CI on the placed partition; README table
+     - ``make check-floorplan`` in CI (56.4% placed); README table
    * - 2
      - Scan shift cleared the partitions. Their ``rst_n`` came from top
        pipeline flops, which hold scan data in shift, so a shifted 0 reset all
@@ -31,8 +31,8 @@ reading of the plan, after the first RTL.
      - serious
      - In ``test_mode`` the reset pipeline passes the ``rst_n`` port to the
        partitions after its last stage.
-     - scan shift simulation through every chain at the top, with patterns of
-       zeros and ones (after scan insertion)
+     - not run yet: the scan shift simulation through every chain at the
+       top needs the top's scan insertion
    * - 3
      - Delay lines kept stale data through a reset and a carrier enable, so 44
        of the 48 taps of the first outputs came from old SRAM words, and the
@@ -40,8 +40,8 @@ reading of the plan, after the first RTL.
      - serious
      - The partition clears both delay-line SRAMs after a core reset, and a
        carrier's 12 words in each before it becomes active.
-     - bench runs with a core reset in mid-traffic and a carrier enabled in
-       mid-traffic; gate simulation from random starts
+     - ``reset`` and ``reenable`` (partition), ``reset_core`` and
+       ``midtraffic`` (top); gate simulation from random starts not run yet
    * - 4
      - BIST entry and exit with traffic running accessed an SRAM next to an
        ``A_BIST_EN`` change, which the datasheet forbids, and March data left
@@ -49,15 +49,15 @@ reading of the plan, after the first RTL.
      - serious
      - The engine leaves an idle cycle either side of each change, outputs
        stay quiet from the start until the core reset that follows.
-     - BIST through the TAP started in mid-traffic, with output checks and
-       the SRAM access assertion in the RTL
+     - ``bist`` runs of both benches, with the SRAM access assertion in the
+       RTL; the same run on the final netlist is not run yet
    * - 5
      - The TAP accepted a BIST command during a core reset, and the core
        started BIST in mid-traffic when the reset ended.
      - serious
      - Update-DR is ignored during a core reset, and the command detector
        loads its reference at the end of the reset.
-     - BIST run: Update-DR with start during a core reset
+     - top ``bist`` and ``reset_core``
    * - 6
      - The throughput figures could not fail: measured at valid-only inputs
        they echoed the bench's pacing, and over the whole run they failed a
@@ -65,27 +65,27 @@ reading of the plan, after the first RTL.
      - serious
      - Figures come from delivered, model-checked outputs over a steady-state
        window, with inputs at their true rates.
-     - workload runs of both benches, FIGURE lines, goals in the limits
+     - ``workload`` runs of both benches: 7.6497 and 13.988
    * - 7
      - The reorder emitted an unwritten bank after reset and held the last
        positive half until the next symbol.
      - minor
      - A bank-valid bit per bank; the positive half is read out as soon as
        the negative half has passed.
-     - bench runs: first symbol after reset, a burst that ends mid-stream
+     - ``framing`` (partition) and ``midtraffic`` (top)
    * - 8
      - SRAM hold was understated (0.85 and 1.05 ns are table corners at
        8 ps slews).
      - minor
      - About 1.10 ns (data, mask) and 1.00 ns (address) at the slow corner
        size the SRAM clock's useful skew or hold delay.
-     - hold at both corners in the partition's sign-off run
+     - hold at both corners in the partition's sign-off run (not run yet)
    * - 9
      - The locked cell counts are twice the planned 18,000 and 12,000.
      - minor
      - None: they are ceilings. ``CARRIERS`` is set from the first synthesis
        to come nearest the planned size.
-     - first-synthesis cell count in the README
+     - first-synthesis cell count in the README (42,708 at ``CARRIERS`` = 3)
    * - 10
      - A change of the blanked-PRB mask during traffic. Two 32-bit writes
        took effect at once, so a symbol could lose TLAST (PRB 49 blanked
@@ -93,7 +93,8 @@ reading of the plan, after the first RTL.
      - serious
      - Shadow words and one commit write; the interleave loads the committed
        mask only on the first beat of a symbol.
-     - top bench: mask change in mid-traffic
+     - top ``midtraffic``: shadow words without commit, two commits in one
+       symbol, a fully blanked symbol
    * - 11
      - A TAP reset alone started BIST in live traffic: the command was a
        level compared with a reference, and ``trst_n`` cleared the level.
@@ -101,24 +102,26 @@ reading of the plan, after the first RTL.
      - Four-phase request and acknowledge; only a rising request is a
        command, and ``trst_n`` merely lowers it. The APB request follows the
        same rule under ``presetn``.
-     - top bench BIST run: ``trst_n`` after a BIST with the request high
+     - top ``bist`` and ``reset_tap``: the request held over ``rst_n`` and
+       dropped by ``trst_n`` starts nothing
    * - 12
      - The core reset after BIST either erased the result before the TAP read
        it, or came so late that corrupt samples left as valid meanwhile.
      - serious
      - The user asserts ``rst_n`` after reading the result. Inputs are dropped
        and new output beats held back from the start of BIST until that reset.
-     - top bench BIST run: outputs checked from the start to the reset
+     - top ``bist``: no beat leaves from the start to the core reset, result
+       read through the TAP and APB first
    * - 13
      - Starting BIST withdrew ``gsm_tvalid`` from a stalled beat, against
        AXI4-Stream.
      - serious
      - A beat already offered stays valid and unchanged until accepted.
-     - top bench BIST run with ``gsm_tready`` low at the start
+     - top ``bist`` with a GSM beat stalled at the start
    * - 14
      - After a core reset in mid-symbol, part of the negative half left with
        neither TUSER nor TLAST.
      - serious
      - After every core reset the reorder discards grid samples until the
        first ``grid_first``. The model follows the same rule.
-     - reset runs of both benches with the release in the middle of a symbol
+     - partition ``reset``, top ``reset_core`` and ``midtraffic``

@@ -41,3 +41,19 @@ corner. Overflow and DRC are given once routing exists.
      - not placed
      - not placed
      - 223,701
+   * - partition, clean clone of f44ba74
+     - detailed placement
+     - -0.295
+     - -0.955
+     - -0.287 (no tree)
+     - not routed
+     - not routed
+     - 714,966 at synthesis, 56.4% placed; placement_pipelined.rst
+   * - top own logic, rebuilt on the pipelined partition (about 22:55)
+     - synthesis, no wires
+     - -1.303
+     - not recorded
+     - -1.521 (no repair)
+     - not placed
+     - not placed
+     - 223,701; the reset to the partitions' pins and the register file's read mux
