@@ -57,3 +57,11 @@ corner. Overflow and DRC are given once routing exists.
      - not placed
      - not placed
      - 223,701; the reset to the partitions' pins and the register file's read mux
+   * - top own logic on the final partition RTL (about 00:05)
+     - synthesis, no wires
+     - -0.742
+     - not recorded
+     - -1.613 (no repair)
+     - not placed
+     - not placed
+     - 223,701; control_regs address to response_rdata, 14 levels, 32 endpoints
