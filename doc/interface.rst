@@ -201,9 +201,22 @@ Any other address, including POWER of a carrier at or above ``CARRIERS`` and
 the range 0x800 to 0xBFF, completes with ``pslverr`` and reads 0. A write to a
 read-only register is ignored without an error. While the core is in reset
 every access completes with ``pslverr`` and has no effect. BIST_FAIL reads 0
-until all four engines are done. An access takes 7 ``pclk`` cycles from the
-setup phase to ``pready`` (9 for a partition read), and 3 with ``pslverr``
-during a core reset.
+until all four engines are done.
+
+An access takes the number of ``pclk`` cycles below, counted from the setup
+phase up to and including the cycle in which ``pready`` is high. A top
+register is decoded in one ``clk`` cycle and served in the next, so whether it
+takes 7 or 8 cycles depends on the phase of ``pclk`` against ``clk``.
+
+==================================================================  ===========
+Access                                                              Cycles
+==================================================================  ===========
+top register, 0x000 to 0x3FF (also when it ends with ``pslverr``)   7 or 8
+partition write, broadcast write                                    7
+partition read                                                      9
+broadcast read, range 0x800 to 0xBFF (``pslverr``)                  7
+any access while the core is in reset (``pslverr``)                 3
+==================================================================  ===========
 
 TAP user register
 -----------------

@@ -369,7 +369,9 @@ GSM merge and power
 Each antenna's samples enter a 4-entry FIFO at the top. A round-robin arbiter
 starting after the last antenna served moves one sample a cycle into the
 output register, which drives ``gsm_tdata``, ``gsm_tid`` (antenna) and
-``gsm_tdest`` (carrier). AXI4-Stream rules hold: once ``gsm_tvalid`` is high,
+``gsm_tdest`` (carrier). The FIFOs and the output register hold only the
+carrier bits that ``CARRIERS`` needs (two at ``CARRIERS`` = 3), and the upper
+bits of ``gsm_tdest`` are 0. AXI4-Stream rules hold: once ``gsm_tvalid`` is high,
 it and the data hold until ``gsm_tready`` is high at a clock edge. A full top
 FIFO holds off its partition through ``gsm_out_ready``, so samples are lost
 only in the partitions' FIFOs, which set ``gsm_overflow``.
@@ -392,7 +394,10 @@ synchronizer; the slave then completes the transfer and lowers the request, and
 waits for the acknowledge to fall before it starts the next one. Only a rising
 request is an access, and ``control_regs`` takes its reference level from the
 synchronized request when its reset ends, so no access is held over a reset. An
-APB access takes about 8 ``pclk`` cycles.
+APB access takes 7 to 9 ``pclk`` cycles, as the interface document lists by
+kind of access. The top's own registers take one ``clk`` cycle more than a
+partition write inside ``control_regs``, because their address decode is
+registered before the read mux.
 
 ``control_regs`` serves the top's registers itself and sends partition
 accesses over the ``cfg_`` bus, which has registers at both ends. A read takes
@@ -510,9 +515,12 @@ while the logic behind it is in reset.
 
 ``rst_n`` (``clk``) clears every datapath, both levels' registers, the BIST
 state, the delay lines (by the clear that follows) and the bank-valid bits.
-The top sends the synchronized reset to the four partitions through two
-register stages of equal depth, which assert at once and release in the same
-cycle. In ``test_mode`` the ``rst_n`` port goes straight to the partitions.
+The synchronized reset then passes two more register stages. The second
+stage has five copies, one for each partition's ``rst_n`` pin and one for the
+top's own logic, so that each copy can be placed next to its load (the
+partitions stand 1.7 mm apart). All copies assert at once and release in the
+same cycle. In ``test_mode`` the ``rst_n`` port goes straight to the
+partitions and the top's own logic.
 While it is low:
 
 - I/Q and grid inputs are ignored; all valid outputs are low and data outputs zero;

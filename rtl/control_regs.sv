@@ -1,6 +1,6 @@
 // Register file on clk. An access arrives from the APB slave as a request
 // level with its address and data held stable, and is performed once on the
-// rising synchronized request. The top's registers answer in the next cycle,
+// rising synchronized request. The top's registers answer two cycles later,
 // partition registers go over the cfg_ bus, and the acknowledge rises with the
 // response and falls after the request. The reference for the rising edge is
 // taken from the synchronized level when the core reset ends, so a request
@@ -116,11 +116,51 @@ module control_regs #(
   localparam logic [11:0] ADDRESS_ACTIVE_HI   = 12'h024;
   localparam logic [11:0] ADDRESS_WINDOW      = 12'h028;
 
+  // Top register select, one bit a register
+  typedef struct packed {
+    logic                  id;
+    logic                  status;
+    logic                  bist_fail;
+    logic                  mask_low;
+    logic                  mask_high;
+    logic                  commit;
+    logic                  active_low;
+    logic                  active_high;
+    logic                  window;
+    logic [4*CARRIERS-1:0] power;
+    logic                  error;
+  } top_select_t;
+
+  top_select_t decoded;
+  top_select_t selected;
+
+  always_comb begin
+    decoded = '0;
+    case (byte_address)
+      ADDRESS_ID:          decoded.id          = 1'b1;
+      ADDRESS_STATUS:      decoded.status      = 1'b1;
+      ADDRESS_BIST_FAIL:   decoded.bist_fail   = 1'b1;
+      ADDRESS_MASK_LO:     decoded.mask_low    = 1'b1;
+      ADDRESS_MASK_HI:     decoded.mask_high   = 1'b1;
+      ADDRESS_MASK_COMMIT: decoded.commit      = 1'b1;
+      ADDRESS_ACTIVE_LO:   decoded.active_low  = 1'b1;
+      ADDRESS_ACTIVE_HI:   decoded.active_high = 1'b1;
+      ADDRESS_WINDOW:      decoded.window      = 1'b1;
+      default: begin
+        for (int antenna = 0; antenna < 4; antenna++) begin
+          for (int carrier = 0; carrier < CARRIERS; carrier++) begin
+            decoded.power[antenna * CARRIERS + carrier] = power_address &
+              (power_antenna == 2'(antenna)) & (power_carrier == 3'(carrier));
+          end
+        end
+        decoded.error = ~power_address;
+      end
+    endcase
+  end
+
   // Top register read
   logic [31:0] top_rdata;
-  logic        top_error;
   logic [31:0] status_word;
-  logic [31:0] power_word;
   logic        misaligned_flag;
   logic [31:0] mask_low;
   logic [17:0] mask_high;
@@ -128,7 +168,6 @@ module control_regs #(
   logic [4*CARRIERS*32-1:0] power_flat;
 
   assign power_flat = power;
-  assign power_word = power_flat[32 * (32'(power_antenna) * CARRIERS + 32'(power_carrier)) +: 32];
 
   always_comb begin
     status_word = '0;
@@ -142,32 +181,27 @@ module control_regs #(
   end
 
   always_comb begin
-    top_rdata = '0;
-    top_error = 1'b0;
-    case (byte_address)
-      ADDRESS_ID:          top_rdata = ID_VALUE;
-      ADDRESS_STATUS:      top_rdata = status_word;
-      ADDRESS_BIST_FAIL:   top_rdata = {20'd0, bist_fail};
-      ADDRESS_MASK_LO:     top_rdata = mask_low;
-      ADDRESS_MASK_HI:     top_rdata = {14'd0, mask_high};
-      ADDRESS_MASK_COMMIT: top_rdata = '0;
-      ADDRESS_ACTIVE_LO:   top_rdata = active_mask[31:0];
-      ADDRESS_ACTIVE_HI:   top_rdata = {14'd0, active_mask[49:32]};
-      ADDRESS_WINDOW:      top_rdata = {28'd0, power_window};
-      default: begin
-        if (power_address) begin
-          top_rdata = power_word;
-        end else begin
-          top_error = 1'b1;
-        end
-      end
-    endcase
+    top_rdata = ({32{selected.id}}          & ID_VALUE)
+              | ({32{selected.status}}      & status_word)
+              | ({32{selected.bist_fail}}   & {20'd0, bist_fail})
+              | ({32{selected.mask_low}}    & mask_low)
+              | ({32{selected.mask_high}}   & {14'd0, mask_high})
+              | ({32{selected.active_low}}  & active_mask[31:0])
+              | ({32{selected.active_high}} & {14'd0, active_mask[49:32]})
+              | ({32{selected.window}}      & {28'd0, power_window});
+    for (int entry = 0; entry < 4 * CARRIERS; entry++) begin
+      top_rdata = top_rdata | ({32{selected.power[entry]}} & power_flat[32 * entry +: 32]);
+    end
   end
 
   // Sequence
+  // A top access takes one cycle more than the others. DECODE registers the
+  // one-hot select, and TOP_ACCESS reads and writes through it, because the
+  // address compare and the read mux together miss the 8.51 ns clock.
   typedef enum logic [1:0] {
     IDLE,
     DECODE,
+    TOP_ACCESS,
     READ_WAIT
   } state_t;
 
@@ -176,11 +210,9 @@ module control_regs #(
   logic        respond;
   logic [31:0] next_rdata;
   logic        next_error;
-  logic        top_access;
   logic        top_write;
 
-  assign top_access = (state == DECODE) & (region == REGION_TOP);
-  assign top_write  = top_access & write;
+  assign top_write = (state == TOP_ACCESS) & write;
 
   always_comb begin
     respond    = 1'b0;
@@ -190,9 +222,7 @@ module control_regs #(
       DECODE: begin
         case (region)
           REGION_TOP: begin
-            respond    = 1'b1;
-            next_rdata = write ? 32'd0 : top_rdata;
-            next_error = top_error;
+            // answered from TOP_ACCESS
           end
           REGION_PARTITION: begin
             respond = write;
@@ -206,6 +236,11 @@ module control_regs #(
             next_error = 1'b1;
           end
         endcase
+      end
+      TOP_ACCESS: begin
+        respond    = 1'b1;
+        next_rdata = write ? 32'd0 : top_rdata;
+        next_error = selected.error;
       end
       READ_WAIT: begin
         respond    = read_delay == 3'd4;
@@ -248,10 +283,16 @@ module control_regs #(
           if (respond) begin
             state       <= IDLE;
             acknowledge <= 1'b1;
+          end else if (region == REGION_TOP) begin
+            state <= TOP_ACCESS;
           end else begin
             state      <= READ_WAIT;
             read_delay <= '0;
           end
+        end
+        TOP_ACCESS: begin
+          state       <= IDLE;
+          acknowledge <= 1'b1;
         end
         default: begin
           read_delay <= read_delay + 3'd1;
@@ -261,6 +302,24 @@ module control_regs #(
           end
         end
       endcase
+    end
+  end
+
+  // Registered select
+  logic select_clk;
+
+  clock_gate u_select_gate (
+    .clk       (clk),
+    .enable    ((state == DECODE) & (region == REGION_TOP)),
+    .test_mode (test_mode),
+    .gclk      (select_clk)
+  );
+
+  always_ff @(posedge select_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      selected <= '0;
+    end else begin
+      selected <= decoded;
     end
   end
 
@@ -296,21 +355,21 @@ module control_regs #(
 
   clock_gate u_low_gate (
     .clk       (clk),
-    .enable    (top_write & (byte_address == ADDRESS_MASK_LO)),
+    .enable    (top_write & selected.mask_low),
     .test_mode (test_mode),
     .gclk      (low_clk)
   );
 
   clock_gate u_high_gate (
     .clk       (clk),
-    .enable    (top_write & (byte_address == ADDRESS_MASK_HI)),
+    .enable    (top_write & selected.mask_high),
     .test_mode (test_mode),
     .gclk      (high_clk)
   );
 
   clock_gate u_commit_gate (
     .clk       (clk),
-    .enable    (top_write & (byte_address == ADDRESS_MASK_COMMIT)),
+    .enable    (top_write & selected.commit),
     .test_mode (test_mode),
     .gclk      (commit_clk)
   );
@@ -342,7 +401,7 @@ module control_regs #(
   // Power window and misalignment flag
   logic window_write;
 
-  assign window_write = top_write & (byte_address == ADDRESS_WINDOW);
+  assign window_write = top_write & selected.window;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -355,7 +414,7 @@ module control_regs #(
       end
       window_restart  <= window_write;
       misaligned_flag <= misaligned |
-        (misaligned_flag & ~(top_write & (byte_address == ADDRESS_STATUS) & cfg_wdata[8]));
+        (misaligned_flag & ~(top_write & selected.status & cfg_wdata[8]));
     end
   end
 

@@ -1,33 +1,37 @@
 // Four-entry FIFO for one antenna's GSM samples, with a registered ready
-module gsm_fifo (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        test_mode,
-  input  logic [31:0] in_data,
-  input  logic [2:0]  in_carrier,
-  input  logic        in_valid,
-  output logic        in_ready,
-  input  logic        hold,
-  input  logic        pop,
-  output logic        not_empty,
-  output logic [31:0] out_data,
-  output logic [2:0]  out_carrier
+module gsm_fifo #(
+  parameter int CARRIER_BITS = 2
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    test_mode,
+  input  logic [31:0]             in_data,
+  input  logic [CARRIER_BITS-1:0] in_carrier,
+  input  logic                    in_valid,
+  output logic                    in_ready,
+  input  logic                    hold,
+  input  logic                    pop,
+  output logic                    not_empty,
+  output logic [31:0]             out_data,
+  output logic [CARRIER_BITS-1:0] out_carrier
 );
 
-  logic [3:0][34:0] entries;
-  logic [1:0]       write_pointer;
-  logic [1:0]       read_pointer;
-  logic [2:0]       count;
-  logic [2:0]       next_count;
-  logic             push;
+  localparam int WIDTH = 32 + CARRIER_BITS;
+
+  logic [3:0][WIDTH-1:0] entries;
+  logic [1:0]            write_pointer;
+  logic [1:0]            read_pointer;
+  logic [2:0]            count;
+  logic [2:0]            next_count;
+  logic                  push;
 
   assign push       = in_valid & in_ready;
   assign next_count = count + {2'b00, push} - {2'b00, pop};
 
   // Storage
   for (genvar index = 0; index < 4; index++) begin : g_entry
-    logic        entry_clk;
-    logic [34:0] word;
+    logic             entry_clk;
+    logic [WIDTH-1:0] word;
 
     clock_gate u_gate (
       .clk       (clk),
@@ -62,11 +66,11 @@ module gsm_fifo (
     end
   end
 
-  logic [34:0] head;
+  logic [WIDTH-1:0] head;
 
   assign head        = entries[read_pointer];
   assign not_empty   = count != 3'd0;
   assign out_data    = head[31:0];
-  assign out_carrier = head[34:32];
+  assign out_carrier = head[WIDTH-1:32];
 
 endmodule

@@ -11,7 +11,10 @@ module gsm_merge #(
   input  logic                           test_mode,
   input  logic [3:0][31:0]               sample_data,
   input  logic [3:0]                     sample_valid,
+  // Only the carrier bits that CARRIERS needs are used; the rest are 0.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0][2:0]                sample_carrier,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]                     sample_ready,
   input  logic                           bist_hold,
   input  logic [3:0]                     power_window,
@@ -24,19 +27,23 @@ module gsm_merge #(
   output logic [2:0]                     gsm_tdest
 );
 
-  logic [3:0]       waiting;
-  logic [3:0]       pop;
-  logic [3:0][31:0] head_data;
-  logic [3:0][2:0]  head_carrier;
+  localparam int CARRIER_BITS = $clog2(CARRIERS);
+
+  logic [3:0]                   waiting;
+  logic [3:0]                   pop;
+  logic [3:0][31:0]             head_data;
+  logic [3:0][CARRIER_BITS-1:0] head_carrier;
 
   // Antenna FIFOs
   for (genvar antenna = 0; antenna < 4; antenna++) begin : g_fifo
-    gsm_fifo u_fifo (
+    gsm_fifo #(
+      .CARRIER_BITS (CARRIER_BITS)
+    ) u_fifo (
       .clk         (clk),
       .rst_n       (rst_n),
       .test_mode   (test_mode),
       .in_data     (sample_data[antenna]),
-      .in_carrier  (sample_carrier[antenna]),
+      .in_carrier  (sample_carrier[antenna][CARRIER_BITS-1:0]),
       .in_valid    (sample_valid[antenna]),
       .in_ready    (sample_ready[antenna]),
       .hold        (bist_hold),
@@ -68,7 +75,8 @@ module gsm_merge #(
   assign pop  = load ? 4'b0001 << chosen : 4'b0000;
 
   // Output register
-  logic output_clk;
+  logic                    output_clk;
+  logic [CARRIER_BITS-1:0] destination;
 
   clock_gate u_output_gate (
     .clk       (clk),
@@ -79,15 +87,17 @@ module gsm_merge #(
 
   always_ff @(posedge output_clk or negedge rst_n) begin
     if (!rst_n) begin
-      gsm_tdata <= '0;
-      gsm_tid   <= '0;
-      gsm_tdest <= '0;
+      gsm_tdata   <= '0;
+      gsm_tid     <= '0;
+      destination <= '0;
     end else begin
-      gsm_tdata <= head_data[chosen];
-      gsm_tid   <= chosen;
-      gsm_tdest <= head_carrier[chosen];
+      gsm_tdata   <= head_data[chosen];
+      gsm_tid     <= chosen;
+      destination <= head_carrier[chosen];
     end
   end
+
+  assign gsm_tdest = 3'(destination);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -111,7 +121,7 @@ module gsm_merge #(
     .delivered      (gsm_tvalid & gsm_tready),
     .sample         (gsm_tdata),
     .antenna        (gsm_tid),
-    .carrier        (gsm_tdest),
+    .carrier        (destination),
     .window         (power_window),
     .window_restart (window_restart),
     .power          (power)

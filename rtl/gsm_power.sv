@@ -12,7 +12,7 @@ module gsm_power #(
   input  logic                              delivered,
   input  logic [31:0]                       sample,
   input  logic [1:0]                        antenna,
-  input  logic [2:0]                        carrier,
+  input  logic [$clog2(CARRIERS)-1:0]       carrier,
   input  logic [3:0]                        window,
   input  logic                              window_restart,
   output logic [3:0][CARRIERS-1:0][31:0]    power
@@ -93,13 +93,19 @@ module gsm_power #(
     end
   end
 
+  // The entry is also kept one-hot, so the accumulators' read mux and
+  // write enables start from flops instead of an index decode.
+  logic [ENTRIES-1:0] energy_select;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       energy_valid   <= 1'b0;
       energy_restart <= 1'b0;
+      energy_select  <= '0;
     end else begin
       energy_valid   <= square_valid;
       energy_restart <= square_restart;
+      energy_select  <= square_valid ? ENTRIES'(1) << square_index : '0;
     end
   end
 
@@ -118,33 +124,63 @@ module gsm_power #(
 
   partial_sum_t [ENTRIES-1:0] partial;
   logic [ENTRIES-1:0][14:0]   count;
+  logic [ENTRIES-1:0]         full;
   logic [3:0]                 window_in_use;
   logic [3:0]                 current_window;
+  logic [14:0]                window_end;
+  partial_sum_t               stored_sum;
+  logic [14:0]                stored_count;
+  logic                       stored_full;
   partial_sum_t               base_sum;
   partial_sum_t               new_sum;
   logic [14:0]                base_count;
+  logic [14:0]                new_count;
   logic                       window_done;
+  partial_sum_t               kept_sum;
+  logic [14:0]                kept_count;
+  logic                       kept_full;
+  logic                       empty_full;
+
+  always_comb begin
+    stored_sum   = '0;
+    stored_count = '0;
+    stored_full  = 1'b0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      stored_sum   = stored_sum | ({$bits(partial_sum_t){energy_select[entry]}} & partial[entry]);
+      stored_count = stored_count | ({15{energy_select[entry]}} & count[entry]);
+      stored_full  = stored_full | (energy_select[entry] & full[entry]);
+    end
+  end
 
   assign current_window = energy_restart ? window : window_in_use;
-  assign base_sum       = energy_restart ? '0 : partial[energy_index];
-  assign base_count     = energy_restart ? 15'd0 : count[energy_index];
-  assign window_done    = energy_valid & (base_count == ~(15'h7fff << current_window));
+  assign window_end     = ~(15'h7fff << current_window);
+  assign empty_full     = current_window == 4'd0;
+  assign base_sum       = energy_restart ? '0 : stored_sum;
+  assign base_count     = energy_restart ? 15'd0 : stored_count;
+  assign new_count      = base_count + 15'd1;
+
+  // Each entry carries a flag that its next sample ends the window, set when
+  // its count is written. The window end then needs no count compare on the
+  // path to the accumulators' write data.
+  assign window_done = energy_valid & (energy_restart ? empty_full : stored_full);
 
   assign {new_sum.carry_middle, new_sum.low}  = 17'(base_sum.low) + 17'(energy[15:0]);
   assign {new_sum.carry_high, new_sum.middle} = 17'(base_sum.middle) + 17'(energy[31:16]) + 17'(base_sum.carry_middle);
   assign new_sum.high                         = base_sum.high + 15'(base_sum.carry_high);
 
+  assign kept_sum   = window_done ? '0 : new_sum;
+  assign kept_count = window_done ? 15'd0 : new_count;
+  assign kept_full  = window_done ? empty_full : (new_count == window_end);
+
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_accumulator
-    logic         selected;
     logic         entry_clk;
     partial_sum_t entry_sum;
     logic [14:0]  entry_count;
-
-    assign selected = energy_valid & (energy_index == INDEX_WIDTH'(entry));
+    logic         entry_full;
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (selected | energy_restart),
+      .enable    (energy_select[entry] | energy_restart),
       .test_mode (test_mode),
       .gclk      (entry_clk)
     );
@@ -153,17 +189,21 @@ module gsm_power #(
       if (!rst_n) begin
         entry_sum   <= '0;
         entry_count <= '0;
-      end else if (selected && !window_done) begin
-        entry_sum   <= new_sum;
-        entry_count <= base_count + 15'd1;
+        entry_full  <= 1'b0;
+      end else if (energy_select[entry]) begin
+        entry_sum   <= kept_sum;
+        entry_count <= kept_count;
+        entry_full  <= kept_full;
       end else begin
         entry_sum   <= '0;
         entry_count <= '0;
+        entry_full  <= empty_full;
       end
     end
 
     assign partial[entry] = entry_sum;
     assign count[entry]   = entry_count;
+    assign full[entry]    = entry_full;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -64,17 +64,19 @@ module rxfe_top (
   // Resets
   // The core reset is also sampled as a level by the APB and TAP sides.
   /* verilator lint_off SYNCASYNCNET */
-  logic core_rst_n;
+  logic       core_rst_n;
   /* verilator lint_on SYNCASYNCNET */
-  logic synchronizer_rst_n;
-  logic apb_rst_n;
-  logic tap_rst_n;
+  logic [3:0] partition_rst_n;
+  logic       synchronizer_rst_n;
+  logic       apb_rst_n;
+  logic       tap_rst_n;
 
   reset_pipeline u_reset_pipeline (
     .clk                (clk),
     .rst_n              (rst_n),
     .test_mode          (test_mode),
     .synchronized_rst_n (synchronizer_rst_n),
+    .partition_rst_n    (partition_rst_n),
     .core_rst_n         (core_rst_n)
   );
 
@@ -144,7 +146,7 @@ module rxfe_top (
 
   rxfe_antenna u_ant0 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (partition_rst_n[0]),
     .iq_data         (iq_data[0]),
     .iq_valid        (iq_valid[0]),
     .grid_data       (grid_data[0]),
@@ -175,7 +177,7 @@ module rxfe_top (
 
   rxfe_antenna u_ant1 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (partition_rst_n[1]),
     .iq_data         (iq_data[1]),
     .iq_valid        (iq_valid[1]),
     .grid_data       (grid_data[1]),
@@ -206,7 +208,7 @@ module rxfe_top (
 
   rxfe_antenna u_ant2 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (partition_rst_n[2]),
     .iq_data         (iq_data[2]),
     .iq_valid        (iq_valid[2]),
     .grid_data       (grid_data[2]),
@@ -237,7 +239,7 @@ module rxfe_top (
 
   rxfe_antenna u_ant3 (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (partition_rst_n[3]),
     .iq_data         (iq_data[3]),
     .iq_valid        (iq_valid[3]),
     .grid_data       (grid_data[3]),
