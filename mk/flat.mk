@@ -1,0 +1,60 @@
+# Flat timing across both levels, and the top's floorplan check
+
+FLAT_DIR ?= build/flat
+FLAT_JOBS ?= 3
+FLAT_RUNS := $(foreach mode,func shift mbist,$(foreach corner,slow fast,$(FLAT_DIR)/$(mode)_$(corner).status))
+FLAT_STA = sta -no_splash -threads 1 -exit scripts/flat_timing.tcl
+
+.PHONY: flat-timing flat-timing-bad check-floorplan-top check-floorplan-top-bad flat-force
+
+# Flat timing, one session a mode and corner. TOP_NETLIST, TOP_SPEF,
+# ANTENNA_NETLIST and ANTENNA_SPEF replace the final views of the flow.
+# Each status file keeps its session's exit code, so that every session runs
+# before the summary judges them.
+flat-timing:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -j $(FLAT_JOBS) $(FLAT_RUNS)
+	status=0; \
+	for run in $(FLAT_RUNS:.status=); do \
+	  echo "$$(basename $$run): $$(tail -n 1 $$run.log)"; \
+	  [ "$$(cat $$run.status)" = 0 ] || status=1; \
+	done; \
+	exit $$status
+
+$(FLAT_DIR)/%.status: flat-force
+	mkdir -p $(FLAT_DIR)
+	run=$*; env FLAT_MODE=$${run%%_*} FLAT_CORNER=$${run#*_} FLAT_OUT=$(FLAT_DIR)/$$run \
+	  $(FLAT_STA) > $(FLAT_DIR)/$$run.log 2>&1; echo $$? > $@
+
+flat-force:
+
+# Flat timing on broken inputs, which must fail for the reason each one
+# plants: u_ant2 without its parasitics, and u_ant2 clocked 3 ns late
+flat-timing-bad:
+	mkdir -p $(FLAT_DIR)/bad
+	for fault in spef_u_ant2 latency_u_ant2; do \
+	  env FLAT_BREAK=$$fault FLAT_OUT=$(FLAT_DIR)/bad/$$fault $(FLAT_STA) > $(FLAT_DIR)/bad/$$fault.log 2>&1 & \
+	done; wait
+	status=0; \
+	for check in "spef_u_ant2:loaded nets without parasitics" "latency_u_ant2:hold WNS -"; do \
+	  fault=$${check%%:*}; verdict=$$(tail -n 1 $(FLAT_DIR)/bad/$$fault.log); echo "$$fault: $$verdict"; \
+	  case "$$verdict" in \
+	    "FAIL flat func slow: "*"$${check#*:}"*) ;; \
+	    *) echo "the broken input $$fault did not fail flat timing as planted"; status=1 ;; \
+	  esac; \
+	done; \
+	exit $$status
+
+# Top floorplan on the placed top
+TOP_CHECK_DB ?= $(TOP_RESULTS)/3_place.odb
+
+check-floorplan-top:
+	cd $(FLOW_ROOT) && $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py \
+	  --database $(TOP_CHECK_DB) --config flow/rxfe_top/config.mk --top
+
+check-floorplan-top-bad:
+	mkdir -p $(FLAT_DIR)
+	cd $(FLOW_ROOT) && $(OPENROAD) -python -exit -no_splash scripts/check_floorplan.py \
+	  --database $(TOP_CHECK_DB) --config flow/rxfe_top/config.mk --top \
+	  --break partitions_swapped > $(FLAT_DIR)/check_floorplan_top_bad.log 2>&1; \
+	status=$$?; cat $(FLAT_DIR)/check_floorplan_top_bad.log; \
+	if [ $$status -eq 0 ]; then echo "broken top floorplan passed the check"; exit 1; fi
