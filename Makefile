@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 8
 BLOCKS := rxfe_antenna rxfe_top
 
-.PHONY: all cases check-cases model-test bench mutants early ci image-antenna clean
+.PHONY: all cases check-cases model-test bench mutants early ci image-antenna image-top signoff handoff clean
 
 all: ci
 
@@ -44,7 +44,37 @@ image-antenna: place-antenna
 	openroad -exit -no_splash build/flow/rxfe_antenna/image.tcl
 	$${PYTHON_EXE:-python3} scripts/layout_image.py build/flow/rxfe_antenna/3_place.def doc/img/rxfe_antenna_placed.png
 
+# Layout picture of the routed top
+image-top: final-top
+	echo "read_db build/flow/rxfe_top/results/ihp-sg13g2/rxfe_top/base/6_final.odb" > build/flow/rxfe_top/image.tcl
+	echo "write_def build/flow/rxfe_top/6_final.def" >> build/flow/rxfe_top/image.tcl
+	openroad -exit -no_splash build/flow/rxfe_top/image.tcl
+	$${PYTHON_EXE:-python3} scripts/layout_image.py build/flow/rxfe_top/6_final.def doc/img/rxfe_top_routed.png \
+	  --lef build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/rxfe_antenna.lef --width 960
+
+# Both levels from a clean checkout to GDS, the sign-off command on each,
+# partition first, and the project's own checks
+signoff: final-antenna abstract-antenna final-top
+	signoff run signoff/rxfe_antenna.toml -j $(JOBS) --out build/signoff/rxfe_antenna
+	signoff run signoff/rxfe_top.toml -j $(JOBS) --out build/signoff/rxfe_top
+	$(MAKE) own-checks
+
+own-checks: check-floorplan check-floorplan-bad scan-sim-antenna scan-sim-top fourstate flat-timing irem-antenna irem-top
+
+# Hand-off views of both levels
+HANDOFF := build/handoff
+handoff: final-antenna abstract-antenna final-top
+	mkdir -p $(HANDOFF)/rxfe_antenna $(HANDOFF)/rxfe_top
+	cd build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base && \
+	  cp 6_final.gds 6_final.v 6_final.spef 6_final.sdc rxfe_antenna.lef rxfe_antenna_slow.lib \
+	  rxfe_antenna_typ.lib rxfe_antenna_fast.lib $(CURDIR)/$(HANDOFF)/rxfe_antenna/
+	cd build/flow/rxfe_top/results/ihp-sg13g2/rxfe_top/base && \
+	  cp 6_final.gds 6_final.v 6_final.spef 6_final.sdc $(CURDIR)/$(HANDOFF)/rxfe_top/
+	cp constraints/*.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)/*
+
 clean:
 	rm -rf build/*
 
 -include flow/flow.mk
+-include $(wildcard mk/*.mk)

@@ -19,12 +19,25 @@ set stream_outputs [get_ports {lte_tdata[*] lte_tvalid lte_tuser lte_tlast gsm_t
 set_output_delay {*}$core -max 3.41 $stream_outputs
 set_output_delay {*}$core -min 0.0 $stream_outputs
 
-# Scan ports, 40% of the core clock
-set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
+# Scan ports, 40% of the clock of each chain. Chain 36 shifts on pclk and
+# chain 37 on tck, the rest on clk.
+set core_chains {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  lappend core_chains $chain
+}
+set scan_inputs [get_ports [concat scan_en test_mode [lmap chain $core_chains { string cat "scan_in\[" $chain "\]" }]]]
+set scan_outputs [get_ports [lmap chain $core_chains { string cat "scan_out\[" $chain "\]" }]]
 set_input_delay {*}$core -max 3.41 $scan_inputs
 set_input_delay {*}$core -min 0.0 $scan_inputs
-set_output_delay {*}$core -max 3.41 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core -max 3.41 $scan_outputs
+set_output_delay {*}$core -min 0.0 $scan_outputs
+foreach {clock budget chain} {pclk 8.0 36 tck 40.0 37} {
+  set reference [at_mean_arrival $clock]
+  set_input_delay {*}$reference -max $budget [get_ports "scan_in\[$chain\]"]
+  set_input_delay {*}$reference -min 0.0 [get_ports "scan_in\[$chain\]"]
+  set_output_delay {*}$reference -max $budget [get_ports "scan_out\[$chain\]"]
+  set_output_delay {*}$reference -min 0.0 [get_ports "scan_out\[$chain\]"]
+}
 
 # APB3, 45% of 20 ns
 set apb [at_mean_arrival pclk]

@@ -1,4 +1,4 @@
-# Crossings between clk, pclk and tck, and the asynchronous resets
+# Crossings between clk, pclk and tck
 
 # The three clocks are asynchronous. Every crossing is a two-stage
 # synchronizer or data held stable under a synchronized request, so each
@@ -10,8 +10,3 @@ foreach launch {clk pclk tck} {
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
   }
 }
-
-# Each reset asserts asynchronously and is released through its own
-# synchronizer, so the reset ports are bounded like crossings.
-set_max_delay 8.5 -ignore_clock_latency -from [get_ports {rst_n presetn trst_n}]
-set_false_path -hold -from [get_ports {rst_n presetn trst_n}]

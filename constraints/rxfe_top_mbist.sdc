@@ -11,4 +11,5 @@ set_case_analysis 0 [get_ports scan_en]
 
 source constraints/rxfe_top_electrical.sdc
 source constraints/rxfe_top_crossings.sdc
+source constraints/rxfe_top_resets.sdc
 source constraints/rxfe_top_budgets.sdc

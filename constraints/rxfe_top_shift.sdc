@@ -13,20 +13,27 @@ source constraints/rxfe_top_electrical.sdc
 source constraints/rxfe_top_crossings.sdc
 
 # Port budgets, 40% of 50 ns on every port, against the core clock, or the
-# port's own clock for APB and TAP
+# port's own clock for APB and TAP. The tester drives the resets like any
+# other input here, and in test mode they bypass the synchronizers, so they
+# are timed against their own clocks.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
 set tap [at_mean_arrival tck]
-set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
-set tap_inputs [get_ports {tap_tdi tap_sel tap_capture tap_shift tap_update}]
-set core_inputs [get_ports {ant*_iq_data[*] ant*_iq_valid ant*_grid_data[*] ant*_grid_valid ant*_grid_first
-  gsm_tready scan_en test_mode scan_in[*]}]
-set core_outputs [get_ports {lte_tdata[*] lte_tvalid lte_tuser lte_tlast gsm_tdata[*] gsm_tvalid gsm_tid[*]
-  gsm_tdest[*] scan_out[*]}]
-set apb_outputs [get_ports {prdata[*] pready pslverr}]
+set core_chains {}
+for {set chain 0} {$chain < 36} {incr chain} {
+  lappend core_chains $chain
+}
+set apb_inputs [get_ports {presetn paddr[*] psel penable pwrite pwdata[*] scan_in[36]}]
+set tap_inputs [get_ports {trst_n tap_tdi tap_sel tap_capture tap_shift tap_update scan_in[37]}]
+set core_inputs [get_ports [concat {rst_n ant*_iq_data[*] ant*_iq_valid ant*_grid_data[*] ant*_grid_valid ant*_grid_first
+  gsm_tready scan_en test_mode} [lmap chain $core_chains { string cat "scan_in\[" $chain "\]" }]]]
+set core_outputs [get_ports [concat {lte_tdata[*] lte_tvalid lte_tuser lte_tlast gsm_tdata[*] gsm_tvalid gsm_tid[*]
+  gsm_tdest[*]} [lmap chain $core_chains { string cat "scan_out\[" $chain "\]" }]]]
+set apb_outputs [get_ports {prdata[*] pready pslverr scan_out[36]}]
+set tap_outputs [get_ports {tap_tdo scan_out[37]}]
 foreach {reference inputs outputs} [list $core $core_inputs $core_outputs $apb $apb_inputs $apb_outputs \
-    $tap $tap_inputs [get_ports tap_tdo]] {
+    $tap $tap_inputs $tap_outputs] {
   set_input_delay {*}$reference -max 20.0 $inputs
   set_input_delay {*}$reference -min 0.0 $inputs
   set_output_delay {*}$reference -max 20.0 $outputs

@@ -27,7 +27,6 @@ COMMON_TCL := $(wildcard $(FLOW_ROOT)/flow/common/*.tcl)
 ANTENNA_DIR := $(FLOW_BUILD)/rxfe_antenna
 ANTENNA_RESULTS := $(ANTENNA_DIR)/results/ihp-sg13g2/rxfe_antenna/base
 ANTENNA_FLOW := $(FLOW_ROOT)/flow/rxfe_antenna
-ANTENNA_STAGE ?= 3_place
 ANTENNA_SDC := $(wildcard $(FLOW_ROOT)/constraints/rxfe_antenna_*.sdc)
 TOP_DIR := $(FLOW_BUILD)/rxfe_top
 TOP_RESULTS := $(TOP_DIR)/results/ihp-sg13g2/rxfe_top/base
@@ -42,7 +41,7 @@ orfs = env RXFE_RTL_FILES="$(2)" $(MAKE) --no-print-directory \
 timed = /usr/bin/time -f "$(1) %e s" -a -o $(FLOW_BUILD)/$(2)/times.txt
 
 .PHONY: synth-antenna floorplan-antenna place-antenna timing-antenna check-floorplan \
-        check-floorplan-bad cts-antenna route-antenna abstract-antenna synth-top timing-top floorplan-top flow-clean
+        check-floorplan-bad cts-antenna route-antenna final-antenna abstract-antenna synth-top timing-top floorplan-top place-top cts-top route-top final-top flow-clean
 
 # Antenna partition
 synth-antenna: $(ANTENNA_DIR)/synth.done
@@ -95,22 +94,40 @@ $(ANTENNA_DIR)/cts.done: $(ANTENNA_DIR)/place.done $(ANTENNA_FLOW)/cts.tcl
 	grep -E "^(wns|tns|hold)" $(ANTENNA_DIR)/cts_timing.txt
 	touch $@
 
+# Global routing without the flow's repair there, which is slow at this size
+# and judged on estimates; the routed database's last misses are mended by
+# the ECO stage on extracted parasitics. Then detailed routing and fill cells.
 $(ANTENNA_DIR)/route.done: $(ANTENNA_DIR)/cts.done $(ANTENNA_FLOW)/route.tcl
-	$(call timed,route,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-route
+	$(call timed,global_route,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-5_1_grt SKIP_INCREMENTAL_REPAIR=1
+	$(call timed,detail_route,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Metal fill, extraction and the final database, netlist, SPEF and GDS
+final-antenna: $(ANTENNA_DIR)/final.done
+
+$(ANTENNA_DIR)/final.done: $(ANTENNA_DIR)/route.done
+	$(call timed,final,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-finish
+	$(call timed,gds,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-gds
 	touch $@
 
 # Partition abstract for the top, one timing view a session, because with
-# both corners loaded the fast view gets the slow clock-to-output. Each view
-# gets a library name of its own, or the second one read is dropped.
+# several corners loaded the fast view gets the slow clock-to-output. Each
+# view gets a library name of its own. ANTENNA_STAGE picks the database; a
+# view from 4_cts only lets the top's floorplan start early.
 abstract-antenna: $(ANTENNA_DIR)/abstract.done
 
-$(ANTENNA_DIR)/abstract.done: $(ANTENNA_DIR)/place.done
+ANTENNA_STAGE ?= 6_final
+abstract_stamp = $(if $(filter 6_final,$(ANTENNA_STAGE)),$(ANTENNA_DIR)/final.done,$(ANTENNA_DIR)/cts.done)
+
+$(ANTENNA_DIR)/abstract.done: $(abstract_stamp) $(FLOW_ROOT)/flow/common/abstract.tcl $(ANTENNA_SDC)
 	for corner in slow fast typ; do \
-	  $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-generate_abstract ABSTRACT_SOURCE=$(ANTENNA_STAGE) CORNERS=$$corner \
-	  || exit 1; \
-	  sed -i '1s/^library (rxfe_antenna)/library (rxfe_antenna_'$$corner')/' $(ANTENNA_RESULTS)/rxfe_antenna_$$corner.lib; \
+	  env DATABASE=$(ANTENNA_RESULTS)/$(ANTENNA_STAGE).odb SDC=constraints/rxfe_antenna_func.sdc \
+	    SPEF=$(if $(filter 6_final,$(ANTENNA_STAGE)),$(ANTENNA_RESULTS)/6_final.spef,placement) \
+	    $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner || exit 1; \
 	done
-	touch $@
+	echo $(ANTENNA_STAGE) > $@
 
 # Floorplan check on the placed partition, and once on a broken copy
 check-floorplan: $(ANTENNA_DIR)/place.done
@@ -144,8 +161,47 @@ $(TOP_DIR)/timing.txt: $(TOP_DIR)/synth.done $(FLOW_ROOT)/flow/common/report_tim
 	  $(call orfs,rxfe_top,$(TOP_RTL)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing
 	grep -E "^(wns|tns|hold)" $@
 
-$(TOP_DIR)/floorplan.done: $(TOP_DIR)/synth.done $(addprefix $(TOP_FLOW)/,macros.tcl pdn.tcl)
+$(TOP_DIR)/floorplan.done: $(TOP_DIR)/synth.done \
+    $(addprefix $(TOP_FLOW)/,floorplan.tcl macros.tcl rows.tcl pdn.tcl route.tcl)
 	$(call timed,floorplan,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-floorplan
+	touch $@
+
+# Placement with the top's chains stitched by clock domain, checked in every
+# mode like the partition
+place-top: $(TOP_DIR)/place.done
+cts-top: $(TOP_DIR)/cts.done
+route-top: $(TOP_DIR)/route.done
+final-top: $(TOP_DIR)/final.done
+
+$(TOP_DIR)/place.done: $(TOP_DIR)/floorplan.done $(addprefix $(TOP_FLOW)/,pins.tcl scan.tcl place_check.tcl)
+	$(call timed,global_place,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) \
+	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call timed,detail_place,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) \
+	  do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	for mode in func shift mbist; do \
+	  env DATABASE=$(TOP_RESULTS)/3_place.odb SDC=constraints/rxfe_top_$$mode.sdc \
+	  $(call orfs,rxfe_top,$(TOP_RTL)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/check_design.tcl \
+	    RUN_LOG_NAME_STEM=3_check_$$mode || exit 1; \
+	done
+	touch $@
+
+$(TOP_DIR)/cts.done: $(TOP_DIR)/place.done $(TOP_FLOW)/cts.tcl
+	$(call timed,cts,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-cts
+	env DATABASE=$(TOP_RESULTS)/4_cts.odb SDC=constraints/rxfe_top_func.sdc CLOCK_TREE_BUILT=1 \
+	  REPORT=$(TOP_DIR)/cts_timing.txt $(call orfs,rxfe_top,$(TOP_RTL)) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=cts_timing
+	grep -E "^(wns|tns|hold)" $(TOP_DIR)/cts_timing.txt
+	touch $@
+
+$(TOP_DIR)/route.done: $(TOP_DIR)/cts.done $(addprefix $(TOP_FLOW)/,route.tcl antenna.tcl)
+	$(call timed,global_route,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-5_1_grt SKIP_INCREMENTAL_REPAIR=1
+	$(call timed,detail_route,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(TOP_DIR)/final.done: $(TOP_DIR)/route.done
+	$(call timed,final,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-finish
+	$(call timed,gds,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-gds
 	touch $@
 
 flow-clean:

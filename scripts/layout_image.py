@@ -9,6 +9,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("def_file")
 parser.add_argument("png_file")
 parser.add_argument("--width", type=int, default=720)
+parser.add_argument("--lef", action="append", default=[], help="abstract of a hardened block")
 args = parser.parse_args()
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "lef")
@@ -20,7 +21,7 @@ options.lefdef_config.lef_files = [
     os.path.join(platform, "sg13g2_stdcell.lef"),
     os.path.join(srams, "RM_IHPSG13_1P_64x64_c2_bm_bist.lef"),
     os.path.join(srams, "RM_IHPSG13_1P_512x64_c2_bm_bist.lef"),
-]
+] + [os.path.abspath(path) for path in args.lef]
 options.lefdef_config.macro_resolution_mode = 1
 
 view = lay.LayoutView()

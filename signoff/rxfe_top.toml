@@ -40,3 +40,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after synthesis and the chains are stitched by location after global placement"
+
+# Supply taps of the chip's core ring: three on the north edge at one sixth,
+# one half and five sixths of the die's width, two on the south edge at one
+# quarter and three quarters, each on the TopMetal2 strap nearest that edge
+[power]
+sources.VDD = [["TopMetal2", 1193.3, 1450.48], ["TopMetal2", 3580.0, 1450.48], ["TopMetal2", 5966.7, 1450.48],
+               ["TopMetal2", 1790.0, 90.48], ["TopMetal2", 5370.0, 90.48]]
+sources.VSS = [["TopMetal2", 1193.3, 1430.48], ["TopMetal2", 3580.0, 1430.48], ["TopMetal2", 5966.7, 1430.48],
+               ["TopMetal2", 1790.0, 70.48], ["TopMetal2", 5370.0, 70.48]]

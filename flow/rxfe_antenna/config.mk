@@ -13,6 +13,8 @@ export VERILOG_FILES = $(RXFE_RTL_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(RXFE_ROOT)/constraints/rxfe_antenna_func.sdc
 export RXFE_SDC = $(SDC_FILE)
+# Scan enable and test mode stay free in the flow's timing (see the SDC)
+export RXFE_SCAN_FREE = 1
 
 # Libraries
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -75,5 +77,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/route.tcl
+# Each antenna-repair round at global route checks every net again, and five
+# rounds ran for over 50 minutes here. One round, and the repair after
+# detailed routing, serve.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS ?= 1

@@ -35,7 +35,8 @@ set ::sram_halo 10.0
 # and outputs on the south edge. Each group is placed within a share of the
 # edge's width, from west to east. Scan chain i runs from north to south
 # through the i-th eighth of the flops from the west, so its scan_in sits
-# above that slice.
+# above that slice and its scan_out below it, or just east of the 512x64 for
+# the chains that end above that SRAM.
 set ::north_pins {
   {0.05 0.44} {iq_data[*] iq_valid}
   {0.44 0.48} {clk rst_n}
@@ -47,5 +48,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set ::south_pins {
   {0.50 0.62} {grid_out_data[*] grid_out_valid grid_out_first grid_out_last}
-  {0.65 0.97} {gsm_out_data[*] gsm_out_valid gsm_out_carrier[*] cfg_rdata[*] mbist_done mbist_fail[*] status_flags[*] scan_out[*]}
+  {0.65 0.97} {gsm_out_data[*] gsm_out_valid gsm_out_carrier[*] cfg_rdata[*] mbist_done mbist_fail[*] status_flags[*]}
+}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set west [expr {max(($chain + 0.25) / 8.0, 0.47)}]
+  set east [expr {max(($chain + 0.75) / 8.0, 0.50)}]
+  lappend ::south_pins [list $west $east] "scan_out\[$chain\]"
 }

@@ -14,6 +14,8 @@ export VERILOG_FILES = $(RXFE_RTL_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export SDC_FILE = $(RXFE_ROOT)/constraints/rxfe_top_func.sdc
 export RXFE_SDC = $(SDC_FILE)
+# Scan enable and test mode stay free in the flow's timing (see the SDC)
+export RXFE_SCAN_FREE = 1
 
 # Libraries
 # The partition's abstract comes from its own flow, one timing view a corner.
@@ -53,7 +55,9 @@ TOP_SIZE = $(shell echo "$(PARTITION_WIDTH) $(PARTITION_HEIGHT)" | awk '{print 4
 export DIE_AREA = 0 0 $(TOP_SIZE)
 export CORE_AREA = 60 60 $(shell echo "$(TOP_SIZE)" | awk '{print $$1 - 60, $$2 - 60}')
 export MAKE_TRACKS = $(RXFE_FLOW_DIR)/common/tracks.tcl
+export POST_FLOORPLAN_TCL = $(RXFE_FLOW_DIR)/rxfe_top/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(RXFE_FLOW_DIR)/rxfe_top/macros.tcl
+export TAPCELL_TCL = $(RXFE_FLOW_DIR)/rxfe_top/rows.tcl
 export PDN_TCL = $(RXFE_FLOW_DIR)/rxfe_top/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(RXFE_FLOW_DIR)/rxfe_top/pins.tcl
 export IO_PLACER_V = Metal4
@@ -62,10 +66,15 @@ export IO_PLACER_H = Metal3
 # Placement
 export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RXFE_FLOW_DIR)/rxfe_top/scan.tcl
+export POST_GLOBAL_PLACE_TCL = $(RXFE_FLOW_DIR)/rxfe_top/place_check.tcl
+export POST_DETAIL_PLACE_TCL = $(RXFE_FLOW_DIR)/rxfe_top/place_check.tcl
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The partitions' clock pins lie up to 3.5 mm from the root, so the trunk
+# gets longer steps than the partition's tree.
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RXFE_FLOW_DIR)/rxfe_top/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
@@ -74,5 +83,7 @@ export HOLD_SLACK_MARGIN = 0.05
 # TopMetal2 carries power only.
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export FASTROUTE_TCL = $(RXFE_FLOW_DIR)/rxfe_top/route.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(RXFE_FLOW_DIR)/rxfe_top/antenna.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS ?= 1

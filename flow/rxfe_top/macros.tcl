@@ -35,3 +35,16 @@ foreach inst $partitions {
   $inst setPlacementStatus FIRM
   set x [expr {$x + [$master getWidth] + $channel}]
 }
+
+# The corridor and the channels are kept for the nets to the partitions'
+# north pins. Soft blockages keep global placement out of them, while port
+# and repair buffers may still go there.
+set bottom [expr {[$core yMax] - $corridor - [[[lindex $partitions 0] getMaster] getHeight]}]
+set areas [list [list [$core xMin] [expr {[$core yMax] - $corridor}] [$core xMax] [$core yMax]]]
+foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+  lappend areas [list [[$west getBBox] xMax] $bottom [[$east getBBox] xMin] [$core yMax]]
+}
+foreach area $areas {
+  set blockage [odb::dbBlockage_create $block {*}$area]
+  $blockage setSoft
+}
