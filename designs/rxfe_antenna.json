@@ -50,7 +50,8 @@
       "+test=errors",
       "+test=framing",
       "+test=bist",
-      "+test=reenable"
+      "+test=reenable",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

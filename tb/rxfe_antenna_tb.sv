@@ -522,6 +522,15 @@ module rxfe_antenna_tb;
     wait_cycles(50);
     cfg_read(CARRIER_ST, value);
     if (value[2 * (carriers - 1) +: 2] != 2'd2) report_error($sformatf("CARRIER_ST 0x%0h: carrier not armed", value));
+
+    // an armed carrier turns off at once when its bit clears, and arms again
+    cfg_write(CARRIER_EN, all_carriers >> 1);
+    cfg_read(CARRIER_ST, value);
+    if (value[2 * (carriers - 1) +: 2] != 2'd0) report_error($sformatf("CARRIER_ST 0x%0h: armed carrier not off", value));
+    cfg_write(CARRIER_EN, all_carriers);
+    wait_cycles(30);
+    cfg_read(CARRIER_ST, value);
+    if (value[2 * (carriers - 1) +: 2] != 2'd2) report_error($sformatf("CARRIER_ST 0x%0h: carrier not armed again", value));
     if (cycle + 8 > iq_due_cycle) report_error("the I/Q pause around the carrier enable is too short");
 
     // carrier 0 off at the next frame phase 0
@@ -721,11 +730,29 @@ module rxfe_antenna_tb;
     check_final(1);
   endtask
 
+  // Restart sweep hooks. The cfg_ write comes 12 cycles into the delay, so that the sweep can put
+  // the stop samples on either side of it.
+  task automatic restart_reset();
+    core_reset(48);
+    wait_cycles(100);
+  endtask
+
+  task automatic restart_enable(input logic [31:0] enables, input int delay);
+    step_clk();
+    fork
+      begin
+        repeat (12) step_clk();
+        write_all(CARRIER_EN, enables);
+      end
+      send_stop_samples(delay);
+    join
+  endtask
+
   initial begin : main
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     watchdog_cycles = 400000;
     power_on();
-    load_cases("antenna", test_name);
+    if (test_name != "restart") load_cases("antenna", test_name);
     case (test_name)
       "workload": test_workload();
       "reset": test_reset();
@@ -735,6 +762,7 @@ module rxfe_antenna_tb;
       "framing": test_framing();
       "bist": test_bist();
       "reenable": test_reenable();
+      "restart": restart_sweep();
       default: report_error({"unknown test ", test_name});
     endcase
     finish_run();

@@ -137,6 +137,12 @@ longint iq_junk_due = 0;
 longint iq_due_cycle = 0;
 longint traffic_origin = 0;
 
+// Random I/Q for the runs that check outputs against each other instead of the model
+int free_iq_left = 0;
+longint free_iq_due = 0;
+int free_iq_sent = 0;
+int free_iq_spacing = 0;
+
 logic grid_on = 0;
 int grid_line [ANTENNAS];
 int grid_stop = 0;
@@ -236,6 +242,19 @@ logic symbol_clean = 1;
 logic outputs_quiet = 0;
 logic gsm_pending_allowed = 0;
 
+// Recorded GSM samples, for runs without model vectors
+localparam int MAX_RECORDED = 128;
+logic gsm_recording = 0;
+logic [31:0] recorded [ANTENNAS][8][MAX_RECORDED];
+int recorded_count [ANTENNAS][8];
+
+task automatic start_recording();
+  for (int a = 0; a < ANTENNAS; a++)
+    for (int c = 0; c < 8; c++) recorded_count[a][c] = 0;
+  gsm_checking = 0;
+  gsm_recording = 1;
+endtask
+
 task automatic check_gsm_segment(input int segment);
   int first;
   int count;
@@ -285,6 +304,11 @@ endfunction
 task automatic gsm_sample(input int antenna, input int carrier, input logic [31:0] data);
   logic [59:0] entry;
   int frame;
+  if (gsm_recording && antenna < ANTENNAS && carrier < 8 && recorded_count[antenna][carrier] < MAX_RECORDED) begin
+    recorded[antenna][carrier][recorded_count[antenna][carrier]] = data;
+    recorded_count[antenna][carrier]++;
+    return;
+  end
   if (!gsm_checking) begin
     report_error($sformatf("GSM sample 0x%08h of antenna %0d carrier %0d while none is expected", data, antenna, carrier));
     return;
@@ -404,6 +428,15 @@ always @(posedge clk) begin
     end
     iq_junk_left--;
     iq_junk_due = cycle + 8;
+  end else if (free_iq_left > 0 && cycle >= free_iq_due) begin
+    for (int a = 0; a < ANTENNAS; a++) begin
+      pin_iq_valid[a] <= 1'b1;
+      pin_iq_data[a] <= next_random();
+    end
+    free_iq_left--;
+    free_iq_sent++;
+    if (free_iq_spacing > 0) free_iq_due = cycle + free_iq_spacing;
+    else free_iq_due = cycle + (free_iq_sent % 3 == 0 ? 7 : 8);
   end
   for (int a = 0; a < ANTENNAS; a++) begin
     if (manual_iq[a]) begin
@@ -530,4 +563,157 @@ task automatic report_figures(input int segment, input longint origin, input int
   $display("FIGURE grid_cycles_per_sample %0.4f", grid_figure);
   if (iq_figure > 7.65) report_error($sformatf("I/Q throughput %0.4f cycles per sample is above 7.65", iq_figure));
   if (grid_figure > 14.0) report_error($sformatf("grid throughput %0.4f cycles per sample is above 14.0", grid_figure));
+endtask
+
+// Carrier restart right after its stop
+// Carriers 0 to 2 share one configuration, so two that started in the same frame must agree in
+// every frame that both run. Each try enables one carrier again against its stop samples, and
+// another one, stopped a frame earlier so that its drain is over, well after them. The samples
+// move a cycle earlier each try until carrier 1 stops, and then stay a cycle earlier while each
+// carrier takes its turn. A first try that already stops it moves the sweep 5 cycles later.
+int run_start [8][64];
+int run_stop [8][64];
+int run_count [8];
+
+task automatic send_free_samples(input int upto);
+  if (free_iq_due <= cycle) free_iq_due = cycle + 1;
+  free_iq_left = upto - free_iq_sent;
+  while (free_iq_left > 0) step_clk();
+endtask
+
+// phase 31 of a frame and phase 0 of the next, 7 cycles apart, the first after the delay
+task automatic send_stop_samples(input int delay);
+  free_iq_spacing = 7;
+  free_iq_due = cycle + delay;
+  free_iq_left = 2;
+  while (free_iq_left > 0) step_clk();
+  free_iq_spacing = 0;
+endtask
+
+task automatic restart_sweep();
+  logic [31:0] value;
+  logic [31:0] reference [8][MAX_RECORDED];
+  int frame;
+  int delay;
+  int stops;
+  int tries;
+  logic ran_on;
+  int quick;
+  int slow;
+  int running;
+  int group [8][MAX_RECORDED];
+  logic present [8][MAX_RECORDED];
+  int compared;
+  int restarted_compared;
+
+  restart_reset();
+  start_recording();
+  free_iq_sent = 0;
+  for (int c = 0; c < 3; c++) begin
+    write_all(NCO_FREQ + 8'(4 * c), 32'h0BAD_CAFE);
+    write_all(LMS_STEP + 8'(4 * c), 32'd2);
+    run_count[c] = 1;
+    run_start[c][0] = 0;
+  end
+  write_all(CARRIER_EN, 32'h7);
+  wait_cycles(100);
+
+  frame = 1;
+  delay = 8;
+  stops = 0;
+  tries = 0;
+  ran_on = 0;
+  while (stops < 4 && delay >= 0 && tries < 24) begin
+    quick = (stops + 1) % 3;
+    slow = (stops + 2) % 3;
+    running = stops % 3;
+    send_free_samples(32 * frame + 4);
+    write_all(CARRIER_EN, (32'd1 << running) | (32'd1 << quick));
+    send_free_samples(32 * frame + 36);
+    write_all(CARRIER_EN, 32'd1 << running);
+    send_free_samples(32 * frame + 63);
+
+    wait_cycles(7);
+    restart_enable((32'd1 << running) | (32'd1 << quick), delay);
+    wait_cycles(20);
+    frame += 2;
+
+    read_partition(0, CARRIER_ST, value);
+    if (value[2 * running +: 2] != 2'd3 || value[2 * slow +: 2] != 2'd0)
+      report_error($sformatf("CARRIER_ST 0x%0h after the stop: carrier %0d not active or carrier %0d not off", value,
+                             running, slow));
+    run_stop[slow][run_count[slow] - 1] = frame - 1;
+    run_start[slow][run_count[slow]] = frame + 1;
+    run_count[slow]++;
+    if (value[2 * quick +: 2] == 2'd3) begin
+      $display("restart try %0d: delay %0d, carrier %0d ran on", tries, delay, quick);
+      ran_on = 1;
+      delay--;
+    end else begin
+      $display("restart try %0d: delay %0d, carrier %0d stopped", tries, delay, quick);
+      run_stop[quick][run_count[quick] - 1] = frame;
+      run_start[quick][run_count[quick]] = frame + 1;
+      run_count[quick]++;
+      if (!ran_on) begin
+        delay += 5;
+      end else begin
+        if (stops == 0) delay--;
+        stops++;
+      end
+    end
+    write_all(CARRIER_EN, 32'h7);
+    tries++;
+    frame++;
+  end
+  if (stops < 4) report_error("the sweep did not stop every carrier with its enable right after the stop");
+
+  // last frames, then the outputs
+  send_free_samples(32 * frame + 32);
+  frame++;
+  wait_cycles(500);
+  for (int c = 0; c < 3; c++) run_stop[c][run_count[c] - 1] = frame;
+
+  // map each carrier's samples to frames and compare the carriers that started together
+  for (int a = 0; a < ANTENNAS; a++) begin
+    compared = 0;
+    restarted_compared = 0;
+    for (int c = 0; c < 3; c++) begin
+      int sample;
+      int expected_samples;
+      sample = 0;
+      expected_samples = 0;
+      for (int f = 0; f < MAX_RECORDED; f++) present[c][f] = 0;
+      for (int r = 0; r < run_count[c]; r++) begin
+        for (int f = run_start[c][r]; f < run_stop[c][r]; f++) begin
+          if (sample < recorded_count[a][c]) begin
+            reference[c][f] = recorded[a][c][sample];
+            group[c][f] = run_start[c][r];
+            present[c][f] = 1;
+          end
+          sample++;
+        end
+        expected_samples = sample;
+      end
+      if (recorded_count[a][c] != expected_samples)
+        report_error($sformatf("antenna %0d carrier %0d: %0d GSM samples, expected %0d", a, c,
+                               recorded_count[a][c], expected_samples));
+    end
+    for (int f = 0; f < frame; f++) begin
+      for (int c = 0; c < 3; c++) begin
+        for (int other = c + 1; other < 3; other++) begin
+          if (present[c][f] && present[other][f] && group[c][f] == group[other][f]) begin
+            compared++;
+            if (group[c][f] > 0) restarted_compared++;
+            if (reference[c][f] != reference[other][f])
+              report_error($sformatf("antenna %0d frame %0d: carrier %0d gave 0x%08h, carrier %0d 0x%08h, both started in frame %0d",
+                                     a, f, c, reference[c][f], other, reference[other][f], group[c][f]));
+          end
+        end
+      end
+    end
+    if (restarted_compared == 0) report_error($sformatf("antenna %0d: no restarted carriers were compared", a));
+    if (a == 0) $display("restart sweep: %0d frames, %0d pairs compared, %0d after a restart", frame, compared,
+                         restarted_compared);
+  end
+  gsm_recording = 0;
 endtask

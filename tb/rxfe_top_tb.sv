@@ -198,6 +198,9 @@ module rxfe_top_tb;
   int ready_mode = 0;
   int ready_percent = 50;
   int stall_left = 0;
+  int hold_antenna = 0;
+  int order_seen = 0;
+  logic [1:0] order_first [4];
 
   task automatic sample_outputs();
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
@@ -227,6 +230,8 @@ module rxfe_top_tb;
         report_error("GSM sample offered during BIST hold");
       if (gsm_tvalid && gsm_tready) begin
         gsm_pending_allowed = 0;
+        if (order_seen < 4) order_first[order_seen] = gsm_tid;
+        order_seen++;
         gsm_sample(int'(gsm_tid), int'(gsm_tdest), gsm_tdata);
       end
     end
@@ -236,6 +241,9 @@ module rxfe_top_tb;
       0: gsm_tready <= #(DRIVE_DELAY) 1'b1;
       1: gsm_tready <= #(DRIVE_DELAY) random_below(100) < ready_percent;
       2: gsm_tready <= #(DRIVE_DELAY) 1'b0;
+
+      // one beat every two cycles until hold_antenna's beat is offered, which then stays
+      4: gsm_tready <= #(DRIVE_DELAY) gsm_tvalid && !gsm_tready && int'(gsm_tid) != hold_antenna;
       default: begin
         if (stall_left > 0) begin
           stall_left--;
@@ -262,7 +270,9 @@ module rxfe_top_tb;
   end
 
   // APB master. Signals change after a rising edge and the slave's outputs are read at the falling
-  // edge before the rising edge that samples them.
+  // edge before the rising edge that samples them. With apb_back_to_back set, a transfer starts its
+  // setup phase right after the edge that ended the previous one, without an idle cycle.
+  logic apb_back_to_back = 0;
 
   task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output logic error, output logic aborted);
@@ -271,7 +281,7 @@ module rxfe_top_tb;
     aborted = 0;
     error = 0;
     read_data = 0;
-    step_pclk();
+    if (!apb_back_to_back) step_pclk();
     if (!presetn) begin
       aborted = 1;
       return;
@@ -544,6 +554,7 @@ module rxfe_top_tb;
     iq_hold = 0;
     iq_junk_left = 1000;
     iq_junk_due = cycle + 2;
+    order_seen = 0;
     check_gsm_segment(next_segment);
     check_beat_segment(next_segment);
     last = grid_sent > 0 ? grid_cycle[grid_segment_first + grid_sent - 1] : cycle;
@@ -568,6 +579,42 @@ module rxfe_top_tb;
       if (!status[0]) return;
     end
     report_error("TAP acknowledge stays high after the request fell");
+  endtask
+
+  // Stall the GSM output, then step it one beat at a time until a beat of the antenna is offered,
+  // so that the merge has served that antenna last
+  task automatic hold_gsm_beat(input int antenna);
+    longint start;
+    ready_mode = 2;
+    wait_cycles(300);
+    hold_antenna = antenna;
+    ready_mode = 4;
+    start = cycle;
+    do begin
+      @(posedge clk);
+      #(DRIVE_DELAY + 0.5);
+    end while (!(gsm_tvalid && !gsm_tready && int'(gsm_tid) == antenna) && cycle - start < 3000);
+    if (!(gsm_tvalid && int'(gsm_tid) == antenna))
+      report_error($sformatf("no GSM beat of antenna %0d came to hold", antenna));
+  endtask
+
+  // The merge's antenna order right after a core reset must be the one after the power-on reset,
+  // whichever antenna it served last before the reset.
+  logic [1:0] power_on_order [4];
+
+  task automatic save_power_on_order();
+    if (order_seen < 4) report_error("fewer than four GSM beats before the first check point");
+    power_on_order = order_first;
+    $display("GSM antennas after the power-on reset: %0d %0d %0d %0d", order_first[0], order_first[1],
+             order_first[2], order_first[3]);
+  endtask
+
+  task automatic check_order_after_reset(input int held);
+    if (order_seen < 4) report_error("fewer than four GSM beats after the core reset");
+    else if (order_first != power_on_order)
+      report_error($sformatf("GSM antennas after a core reset with antenna %0d served last: %0d %0d %0d %0d, after power-on %0d %0d %0d %0d",
+                             held, order_first[0], order_first[1], order_first[2], order_first[3],
+                             power_on_order[0], power_on_order[1], power_on_order[2], power_on_order[3]));
   endtask
 
   task automatic check_dropped(input int expected);
@@ -596,8 +643,11 @@ module rxfe_top_tb;
     configure(0);
     start_traffic(0);
     wait_grid_line(parameter_word(0));
+    save_power_on_order();
 
-    // rst_n alone, mid-traffic, 48 cycles, with an APB access inside it
+    // rst_n alone, mid-traffic, 48 cycles, with an APB access inside it and the GSM output held on
+    // a beat of antenna 1
+    hold_gsm_beat(1);
     fork
       core_reset_in_traffic(1, parameter_word(2));
       begin
@@ -606,6 +656,7 @@ module rxfe_top_tb;
         if (!rst_n && !error) report_error("APB write while the core is in reset ended without PSLVERR");
       end
     join
+    ready_mode = 0;
     apb_first_after_core_reset(32'h0000_1234);
     wait_cycles(150);
     configure(1);
@@ -613,6 +664,7 @@ module rxfe_top_tb;
     start_iq(1, cycle + 100);
     wait_segment(1, 20000);
     check_final(1);
+    check_order_after_reset(1);
 
     // rst_n in each clk cycle of an APB write
     for (int k = 0; k < 26; k++) begin
@@ -874,6 +926,17 @@ module rxfe_top_tb;
         apb_check(PARTITION + 12'(256 * a) + 12'(LMS_STEP) + 12'(4 * c), 32'(c + 9 + a), 32'h0000_000F);
       end
     end
+
+    // back to back: each setup phase follows PREADY without an idle cycle
+    apb_write(PRB_MASK_LO, 32'h0F0F_1234);
+    apb_back_to_back = 1;
+    apb_write(PRB_MASK_HI, 32'h0001_5678);
+    write_partition(3, NCO_FREQ, 32'h7654_3210);
+    apb_check(PRB_MASK_LO, 32'h0F0F_1234);
+    apb_check(PARTITION + 12'h300 + 12'(NCO_FREQ), 32'h7654_3210);
+    apb_check(PRB_MASK_HI, 32'h0001_5678, 32'h0003_FFFF);
+    apb_back_to_back = 0;
+
     write_partition(1, CARRIER_EN, 32'hFFFF_FFFF);
     apb_check(PARTITION + 12'h100 + 12'(CARRIER_EN), 32'((1 << carriers) - 1));
     write_partition(1, CARRIER_EN, 32'd0);
@@ -947,13 +1010,7 @@ module rxfe_top_tb;
     apb_check(STATUS, 32'h0000_0000);
 
     // grid_misaligned: antenna 2 alone sends a symbol far enough for its negative half to leave
-    for (int i = 0; i < 305; i++) begin
-      @(negedge clk);
-      manual_grid[2] = 1;
-      manual_grid_first[2] = i == 0;
-      manual_grid_data[2] = 32'(i) * 32'h0101_0101;
-      repeat (12) @(negedge clk);
-    end
+    send_manual_grid(4'b0100, 1, 305);
     wait_cycles(20);
     apb_check(STATUS, 32'h0000_0100);
     apb_write(STATUS, 32'h0000_0100);
@@ -985,6 +1042,28 @@ module rxfe_top_tb;
     apb_write(PARTITION + 12'h100 + 12'(DROPPED), 32'd0);
     apb_check(PARTITION + 12'h100 + 12'(DROPPED), 32'd0);
     apb_check(PARTITION + 12'h200 + 12'(DROPPED), 32'd3);
+
+    // Subcarriers after a core reset and before any grid_first are discarded. With 305 of them a
+    // partition that took them would send a negative half, which the misalignment flag or the LTE
+    // monitor sees.
+    send_manual_grid(4'b1111, 0, 305);
+    wait_cycles(20);
+    apb_check(STATUS, 32'h0000_0000);
+  endtask
+
+  // Subcarriers on the given antennas, 13 cycles apart, the first with grid_first if asked
+  task automatic send_manual_grid(input logic [3:0] antennas, input logic first, input int count);
+    for (int i = 0; i < count; i++) begin
+      @(negedge clk);
+      for (int a = 0; a < ANTENNAS; a++) begin
+        if (antennas[a]) begin
+          manual_grid[a] = 1;
+          manual_grid_first[a] = first && i == 0;
+          manual_grid_data[a] = 32'(i) * 32'h0101_0101 ^ 32'(a);
+        end
+      end
+      repeat (12) @(negedge clk);
+    end
   endtask
 
   task automatic test_bist();
@@ -994,10 +1073,10 @@ module rxfe_top_tb;
     configure(0);
     start_traffic(0);
 
-    // hold GSM beats before the start so that one is offered when BIST begins
+    // hold a GSM beat of antenna 2 before the start so that one is offered when BIST begins
     wait_grid_line(parameter_word(0));
-    ready_mode = 2;
-    wait_cycles(260);
+    save_power_on_order();
+    hold_gsm_beat(2);
     iq_hold = 1;
     fork
       tap_request(1'b1);
@@ -1016,6 +1095,13 @@ module rxfe_top_tb;
     iq_hold = 0;
     iq_junk_left = parameter_word(1);
     iq_junk_due = cycle + 1;
+
+    // The reorder takes nothing in the hold, so two early grid_first must not set grid_framing,
+    // which STATUS shows below.
+    grid_on = 0;
+    wait_cycles(20);
+    send_manual_grid(4'b1111, 1, 1);
+    send_manual_grid(4'b1111, 1, 3);
 
     // result through the TAP, then STATUS and the counters over APB
     wait_cycles(4800);
@@ -1045,6 +1131,7 @@ module rxfe_top_tb;
     wait_segment(1, 20000);
     check_final(1);
     expect_no_bist();
+    check_order_after_reset(2);
 
     // Update-DR with start while the core is in reset is ignored
     step_clk();
@@ -1147,6 +1234,31 @@ module rxfe_top_tb;
     apb_check(PRB_ACTIVE_HI, 32'h0003_FFFF);
     check_status_clean();
     check_final(0);
+    restart_sweep();
+  endtask
+
+  // Restart sweep hooks: a fresh core reset, and the enable of carrier 1 timed against the stop
+  // samples. A carrier enabled and disabled again while the delay lines clear must end off.
+  task automatic restart_reset();
+    logic [31:0] value;
+    logic error;
+    logic aborted;
+    pulse_core_reset(48);
+    wait_cycles(10);
+    do apb_transfer(1'b1, BROADCAST + 12'(CARRIER_EN), 32'((1 << carriers) - 1), value, error, aborted);
+    while (error);
+    write_all(CARRIER_EN, 32'd0);
+    read_partition(0, CARRIER_ST, value);
+    check_value("CARRIER_ST after an enable and disable in the clear", value, 32'd0);
+    wait_cycles(100);
+  endtask
+
+  task automatic restart_enable(input logic [31:0] enables, input int delay);
+    step_pclk();
+    fork
+      write_all(CARRIER_EN, enables);
+      send_stop_samples(delay);
+    join
   endtask
 
   task automatic test_latency();
