@@ -5,7 +5,7 @@ PYTHON ?= python3
 JOBS ?= 8
 BLOCKS := rxfe_antenna rxfe_top
 
-.PHONY: all cases check-cases model-test bench mutants early ci image-antenna image-top signoff handoff clean
+.PHONY: all cases check-cases model-test bench coverage mutants own-checks early ci image-antenna image-top signoff handoff clean
 
 all: ci
 
@@ -25,6 +25,11 @@ bench:
 	  signoff run signoff/$$b.toml -j $(JOBS) --only lock,design,bench --out build/signoff/bench-$$b || exit 1; \
 	done
 
+coverage:
+	for b in $(BLOCKS); do \
+	  signoff run signoff/$$b.toml -j $(JOBS) --only coverage --out build/signoff/coverage-$$b || exit 1; \
+	done
+
 mutants:
 	for b in $(BLOCKS); do \
 	  signoff run signoff/$$b.toml -j $(JOBS) --only mutants --out build/signoff/mutants-$$b || exit 1; \
@@ -35,7 +40,8 @@ early: place-antenna synth-top
 	signoff run signoff/rxfe_antenna.toml -j $(JOBS) --early build/flow/rxfe_antenna/3_place.odb --out build/signoff/early-rxfe_antenna
 	signoff run signoff/rxfe_top.toml -j $(JOBS) --early build/flow/rxfe_top/1_synth.v --out build/signoff/early-rxfe_top
 
-ci: model-test check-cases bench mutants place-antenna check-floorplan check-floorplan-bad early
+ci: model-test check-cases bench coverage mutants fourstate fourstate-bad place-antenna check-floorplan \
+    check-floorplan-bad early
 
 # Layout picture for the README
 image-antenna: place-antenna
@@ -63,13 +69,14 @@ own-checks: check-floorplan check-floorplan-bad scan-sim-antenna scan-sim-top fo
 
 # Hand-off views of both levels
 HANDOFF := build/handoff
-handoff: final-antenna abstract-antenna final-top
+handoff: final-antenna abstract-antenna final-top abstract-top
 	mkdir -p $(HANDOFF)/rxfe_antenna $(HANDOFF)/rxfe_top
 	cd build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base && \
 	  cp 6_final.gds 6_final.v 6_final.spef 6_final.sdc rxfe_antenna.lef rxfe_antenna_slow.lib \
 	  rxfe_antenna_typ.lib rxfe_antenna_fast.lib $(CURDIR)/$(HANDOFF)/rxfe_antenna/
 	cd build/flow/rxfe_top/results/ihp-sg13g2/rxfe_top/base && \
-	  cp 6_final.gds 6_final.v 6_final.spef 6_final.sdc $(CURDIR)/$(HANDOFF)/rxfe_top/
+	  cp 6_final.gds 6_final.v 6_final.spef 6_final.sdc rxfe_top.lef rxfe_top_slow.lib rxfe_top_typ.lib \
+	  rxfe_top_fast.lib $(CURDIR)/$(HANDOFF)/rxfe_top/
 	cp constraints/*.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)/*
 

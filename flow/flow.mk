@@ -41,7 +41,7 @@ orfs = env RXFE_RTL_FILES="$(2)" $(MAKE) --no-print-directory \
 timed = /usr/bin/time -f "$(1) %e s" -a -o $(FLOW_BUILD)/$(2)/times.txt
 
 .PHONY: synth-antenna floorplan-antenna place-antenna timing-antenna check-floorplan \
-        check-floorplan-bad cts-antenna route-antenna final-antenna abstract-antenna synth-top timing-top floorplan-top place-top cts-top route-top final-top flow-clean
+        check-floorplan-bad cts-antenna route-antenna eco-antenna final-antenna abstract-antenna synth-top timing-top floorplan-top place-top cts-top route-top final-top abstract-top flow-clean
 
 # Antenna partition
 synth-antenna: $(ANTENNA_DIR)/synth.done
@@ -101,12 +101,23 @@ $(ANTENNA_DIR)/route.done: $(ANTENNA_DIR)/cts.done $(ANTENNA_FLOW)/route.tcl
 	$(call timed,global_route,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-5_1_grt SKIP_INCREMENTAL_REPAIR=1
 	$(call timed,detail_route,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ANTENNA_RESULTS)/5_route.odb $(ANTENNA_RESULTS)/5_route_routed.odb
+	cp $(ANTENNA_RESULTS)/5_route.sdc $(ANTENNA_RESULTS)/5_route_routed.sdc
+	touch $@
+
+# Timing ECO on the routed partition: repair on extracted parasitics, and
+# detailed routing of the nets that it touches. It writes 5_route.odb again.
+eco-antenna: $(ANTENNA_DIR)/eco.done
+
+$(ANTENNA_DIR)/eco.done: $(ANTENNA_DIR)/route.done $(FLOW_ROOT)/flow/common/eco.tcl
+	$(call timed,eco,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
 # Metal fill, extraction and the final database, netlist, SPEF and GDS
 final-antenna: $(ANTENNA_DIR)/final.done
 
-$(ANTENNA_DIR)/final.done: $(ANTENNA_DIR)/route.done
+$(ANTENNA_DIR)/final.done: $(ANTENNA_DIR)/eco.done
 	$(call timed,final,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-finish
 	$(call timed,gds,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-gds
 	touch $@
@@ -202,6 +213,17 @@ $(TOP_DIR)/route.done: $(TOP_DIR)/cts.done $(addprefix $(TOP_FLOW)/,route.tcl an
 $(TOP_DIR)/final.done: $(TOP_DIR)/route.done
 	$(call timed,final,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-finish
 	$(call timed,gds,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-gds
+	touch $@
+
+# Views of the top for chip integration, one corner a session
+abstract-top: $(TOP_DIR)/abstract.done
+
+$(TOP_DIR)/abstract.done: $(TOP_DIR)/final.done $(FLOW_ROOT)/flow/common/abstract.tcl
+	for corner in slow fast typ; do \
+	  env DATABASE=$(TOP_RESULTS)/6_final.odb SDC=constraints/rxfe_top_func.sdc SPEF=$(TOP_RESULTS)/6_final.spef \
+	    $(call orfs,rxfe_top,$(TOP_RTL)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \
+	    RUN_LOG_NAME_STEM=abstract_$$corner CORNERS=$$corner || exit 1; \
+	done
 	touch $@
 
 flow-clean:

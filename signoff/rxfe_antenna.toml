@@ -88,3 +88,14 @@ output_pct = [0.0, 50.0]
 name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 10.0
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["gsm_out_carrier[2]"]
+reason = "the carrier field has three bits, and at CARRIERS = 3 the carrier index runs from 0 to 2, so its top bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "configuration registers are 32-bit words, so the byte offset bits of cfg_addr are not decoded"
