@@ -480,6 +480,23 @@ merge and power next to it. With 60 um margins the die is about
 4 x 1,730 + 3 x 40 + 2 x 60 = 7,160 um wide and 60 + 40 + 1,160 + 200 + 60 =
 1,520 um high.
 
+Antenna inputs enter on the north edge above their partition, and the LTE and
+GSM streams leave on the south edge between 35% and 65% of the width. APB, TAP,
+``scan_en``, ``test_mode`` and the scan ports of the ``pclk`` and ``tck`` chains
+are on the west edge. ``clk`` and ``rst_n`` enter at the middle of the south
+edge, which halves the clock's way to the farthest partition's clock pin. Each
+partition's eight scan inputs sit on the north edge above it and its scan
+outputs on the south edge below it, because a chain that crosses the die to
+the west edge misses the 40% budget of the core clock in ``func`` (by 1.6 ns
+in the first layout). The four ``clk`` chains of the top's own flops start and
+end on the south edge.
+
+The top's grid has TopMetal2 straps (6 um at a 40 um pitch) over the whole die,
+which reach the partitions' TopMetal1 supply pins, and TopMetal1 straps and
+Metal1 rails for its own cells. VDD and VSS each enter at five TopMetal2 taps,
+three on the north edge at one sixth, one half and five sixths of the width,
+and two on the south edge at one quarter and three quarters.
+
 Clocks, resets and modes
 ------------------------
 

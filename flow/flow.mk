@@ -105,13 +105,13 @@ $(ANTENNA_DIR)/route.done: $(ANTENNA_DIR)/cts.done $(ANTENNA_FLOW)/route.tcl
 	cp $(ANTENNA_RESULTS)/5_route.sdc $(ANTENNA_RESULTS)/5_route_routed.sdc
 	touch $@
 
-# Timing ECO on the routed partition: repair on extracted parasitics, and
-# detailed routing of the nets that it touches. It writes 5_route.odb again.
+# ECO on the routed partition: the nets that run round an SRAM are routed
+# again across it. It writes 5_route.odb again.
 eco-antenna: $(ANTENNA_DIR)/eco.done
 
-$(ANTENNA_DIR)/eco.done: $(ANTENNA_DIR)/route.done $(FLOW_ROOT)/flow/common/eco.tcl
-	$(call timed,eco,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) run \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+$(ANTENNA_DIR)/eco.done: $(ANTENNA_DIR)/route.done $(ANTENNA_FLOW)/eco_crossing.tcl
+	$(call timed,eco_crossing,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) run \
+	  RUN_SCRIPT=$(ANTENNA_FLOW)/eco_crossing.tcl RUN_LOG_NAME_STEM=5_5_eco_crossing
 	touch $@
 
 # Metal fill, extraction and the final database, netlist, SPEF and GDS
