@@ -117,8 +117,11 @@ module gsm_output (
   end
 
   // Occupancy bound
-  always @(posedge clk) begin
-    assert (count <= 4'(DEPTH));
+  // verilator lint_off SYNCASYNCNET
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (count <= 4'(DEPTH));
+    end
   end
 
 endmodule

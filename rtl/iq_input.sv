@@ -204,10 +204,13 @@ module iq_input #(
   end
 
   // Invariants
-  always @(posedge clk) begin
-    assert ((smp_first == '0) || (smp_phase == 5'd0));
-    assert ((smp_first & ~smp_active) == '0);
-    assert (smp_slot < 4'd12);
+  // verilator lint_off SYNCASYNCNET
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert ((smp_first == '0) || (smp_phase == 5'd0));
+      assert ((smp_first & ~smp_active) == '0);
+      assert (smp_slot < 4'd12);
+    end
   end
 
 endmodule

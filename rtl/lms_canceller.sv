@@ -617,8 +617,11 @@ module lms_canceller #(
   end
 
   // One output at a time
-  always @(posedge clk) begin
-    assert (!(fb_valid & running & (step != LAST_STEP)));
+  // verilator lint_off SYNCASYNCNET
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(fb_valid & running & (step != LAST_STEP)));
+    end
   end
 
 endmodule

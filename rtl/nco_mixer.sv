@@ -718,8 +718,11 @@ module nco_mixer #(
   end
 
   // The sample must stay in place while its carriers are mixed.
-  always @(posedge clk) begin
-    assert (!(smp_valid & (slot_carrier != 3'd0)));
+  // verilator lint_off SYNCASYNCNET
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(smp_valid & (slot_carrier != 3'd0)));
+    end
   end
 
 endmodule

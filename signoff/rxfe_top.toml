@@ -49,3 +49,41 @@ sources.VDD = [["TopMetal2", 1193.3, 1450.48], ["TopMetal2", 3580.0, 1450.48], [
                ["TopMetal2", 1790.0, 90.48], ["TopMetal2", 5370.0, 90.48]]
 sources.VSS = [["TopMetal2", 1193.3, 1430.48], ["TopMetal2", 3580.0, 1430.48], ["TopMetal2", 5966.7, 1430.48],
                ["TopMetal2", 1790.0, 70.48], ["TopMetal2", 5370.0, 70.48]]
+
+# Structure
+[[allow]]
+what = "constant_output"
+names = ["gsm_tdest[2]"]
+reason = "gsm_tdest carries the carrier index in three bits, and at CARRIERS = 3 the index runs from 0 to 2, so its top bit is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "penable"]
+reason = "registers are 32-bit words, so the byte offset of paddr is not decoded; the slave starts a transfer on psel in the setup phase and ends it with pready, so penable carries nothing that it needs"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.request", "u_control_regs.acknowledge", "u_mbist_controller.acknowledge", "u_mbist_controller.busy", "u_mbist_controller.done", "u_tap_user_register.request", "u_reset_pipeline.core_stage"]
+reason = "four-phase request and acknowledge between pclk, tck and clk, the BIST status levels into tck and the core-in-reset level into pclk and tck, each through a sync_bit"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["rst_n", "presetn", "trst_n"]
+reason = "each reset asserts asynchronously and is released through its own reset_sync; in shift the tester drives the resets as timed inputs"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.request_write", "u_apb_slave.request_wdata", "u_apb_slave.request_address"]
+reason = "the APB request's address, data and direction stay stable from the request's rise until its acknowledge, and control_regs takes them on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_control_regs.response_rdata", "u_control_regs.response_error"]
+reason = "the response stays stable from the acknowledge's rise until the request falls, and apb_slave takes it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["u_mbist_controller.fail"]
+reason = "the fail bits hold from BIST done until the next core reset, and the TAP user register reports them with the synchronized done bit, so software reads them only while they are stable"
