@@ -43,19 +43,15 @@ early: place-antenna synth-top
 ci: model-test check-cases bench coverage mutants fourstate fourstate-bad place-antenna check-floorplan \
     check-floorplan-bad early
 
-# Layout picture for the README
-image-antenna: place-antenna
-	echo "read_db build/flow/rxfe_antenna/3_place.odb" > build/flow/rxfe_antenna/image.tcl
-	echo "write_def build/flow/rxfe_antenna/3_place.def" >> build/flow/rxfe_antenna/image.tcl
-	openroad -exit -no_splash build/flow/rxfe_antenna/image.tcl
-	$${PYTHON_EXE:-python3} scripts/layout_image.py build/flow/rxfe_antenna/3_place.def doc/img/rxfe_antenna_placed.png
+# Layout pictures for the README and the run records
+image-antenna: final-antenna
+	$${PYTHON_EXE:-python3} scripts/layout_image.py build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/6_final.def \
+	  doc/img/rxfe_antenna_routed.png --width 480
 
 # Layout picture of the routed top
 image-top: final-top
-	echo "read_db build/flow/rxfe_top/results/ihp-sg13g2/rxfe_top/base/6_final.odb" > build/flow/rxfe_top/image.tcl
-	echo "write_def build/flow/rxfe_top/6_final.def" >> build/flow/rxfe_top/image.tcl
-	openroad -exit -no_splash build/flow/rxfe_top/image.tcl
-	$${PYTHON_EXE:-python3} scripts/layout_image.py build/flow/rxfe_top/6_final.def doc/img/rxfe_top_routed.png \
+	$${PYTHON_EXE:-python3} scripts/layout_image.py build/flow/rxfe_top/results/ihp-sg13g2/rxfe_top/base/6_final.def \
+	  doc/img/rxfe_top_routed.png \
 	  --lef build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/rxfe_antenna.lef --width 960
 
 # Both levels from a clean checkout to GDS, the sign-off command on each,

@@ -306,8 +306,10 @@ module grid_reorder (
   end
 
   // Schedule checks
+  // Checked at the falling edge, by which a reset applied from a random
+  // start has reached rst_n, so the state is never judged before it.
   // verilator lint_off SYNCASYNCNET
-  always_ff @(posedge clk) begin
+  always @(negedge clk) begin
     if (rst_n) begin
       assert (!(pass_valid && readout_load));
       assert (!(readout_start && readout_active));

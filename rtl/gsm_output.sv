@@ -117,8 +117,10 @@ module gsm_output (
   end
 
   // Occupancy bound
+  // Checked at the falling edge, by which a reset applied from a random
+  // start has reached rst_n, so the state is never judged before it.
   // verilator lint_off SYNCASYNCNET
-  always_ff @(posedge clk) begin
+  always @(negedge clk) begin
     if (rst_n) begin
       assert (count <= 4'(DEPTH));
     end

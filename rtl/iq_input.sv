@@ -204,8 +204,10 @@ module iq_input #(
   end
 
   // Invariants
+  // Checked at the falling edge, by which a reset applied from a random
+  // start has reached rst_n, so the state is never judged before it.
   // verilator lint_off SYNCASYNCNET
-  always_ff @(posedge clk) begin
+  always @(negedge clk) begin
     if (rst_n) begin
       assert ((smp_first == '0) || (smp_phase == 5'd0));
       assert ((smp_first & ~smp_active) == '0);

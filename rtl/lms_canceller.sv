@@ -617,8 +617,10 @@ module lms_canceller #(
   end
 
   // One output at a time
+  // Checked at the falling edge, by which a reset applied from a random
+  // start has reached rst_n, so the state is never judged before it.
   // verilator lint_off SYNCASYNCNET
-  always_ff @(posedge clk) begin
+  always @(negedge clk) begin
     if (rst_n) begin
       assert (!(fb_valid & running & (step != LAST_STEP)));
     end

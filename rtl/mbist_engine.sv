@@ -263,8 +263,10 @@ module mbist_engine (
   end
 
   // No access of either kind next to an A_BIST_EN change
+  // Checked at the falling edge, by which a reset applied from a random
+  // start has reached rst_n, so the state is never judged before it.
   // verilator lint_off SYNCASYNCNET
-  always_ff @(posedge clk) begin
+  always @(negedge clk) begin
     if (rst_n) begin
       assert (!(bist_en != $past(bist_en)) || !(even_bist_men || odd_bist_men || reorder_bist_men));
       assert (!bist_en || hold);

@@ -718,8 +718,10 @@ module nco_mixer #(
   end
 
   // The sample must stay in place while its carriers are mixed.
+  // Checked at the falling edge, by which a reset applied from a random
+  // start has reached rst_n, so the state is never judged before it.
   // verilator lint_off SYNCASYNCNET
-  always_ff @(posedge clk) begin
+  always @(negedge clk) begin
     if (rst_n) begin
       assert (!(smp_valid & (slot_carrier != 3'd0)));
     end

@@ -42,10 +42,13 @@ proc band_order {flops band_height} {
 
 proc stitch_chain {flops index} {
   # A chain that ends on a synchronizer's first stage breaks the crossing
-  # check after layout, so such a flop moves one place up.
-  set end [lindex $flops end]
-  if {[string match *stage1* [$end getName]] && [llength $flops] > 1} {
-    set flops [lreplace $flops end-1 end $end [lindex $flops end-1]]
+  # check after layout, so the last flop that is no first stage moves to the
+  # end. The tck chain holds several synchronizers in a row.
+  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match *stage1* [[lindex $flops $index] getName]]} break
+  }
+  if {$index >= 0} {
+    set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
   }
 
   set net [port_net "scan_in\[$index\]"]
