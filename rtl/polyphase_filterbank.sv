@@ -871,9 +871,10 @@ module polyphase_filterbank #(
     end
   end
 
-  // Delay-line hazards
+  // Delay-line hazards, checked at the falling edge, by which a reset applied
+  // from a random start has reached rst_n
   // verilator lint_off SYNCASYNCNET
-  always_ff @(posedge clk) begin
+  always @(negedge clk) begin
     if (rst_n) begin
       assert (!write_any || (reading & carrier_mask(cic_carrier)) == '0);
       assert (!(clear_write && clear_active) || (reading & carrier_mask(clear_carrier)) == '0);

@@ -442,9 +442,11 @@ module rxfe_antenna #(
     .reorder_rdata      (rsram_rdata)
   );
 
-  // SRAM datasheet rule: neither port is enabled at the edge before or after an A_BIST_EN change
+  // SRAM datasheet rule: neither port is enabled at the edge before or after an A_BIST_EN change.
+  // Checked at the falling edge, by which a reset applied from a random start has reached the
+  // synchronized reset.
   // verilator lint_off SYNCASYNCNET
-  always_ff @(posedge clk) begin
+  always @(negedge clk) begin
     if (synchronized_rst_n) begin
       assert (bist_en == $past(bist_en)
         || !(even_men || odd_men || rsram_men || even_bist_men || odd_bist_men || reorder_bist_men)
