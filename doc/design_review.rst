@@ -31,8 +31,9 @@ reading of the plan, after the first RTL.
      - serious
      - In ``test_mode`` the reset pipeline passes the ``rst_n`` port to the
        partitions after its last stage.
-     - not run yet: the scan shift simulation through every chain at the
-       top needs the top's scan insertion
+     - ``make scan-sim-top``: all 38 chains of the routed top pass with
+       patterns that hold zeros, and a copy with the partitions' reset on
+       the pipeline flop fails on all 32 partition chains
    * - 3
      - Delay lines kept stale data through a reset and a carrier enable, so 44
        of the 48 taps of the first outputs came from old SRAM words, and the
@@ -41,7 +42,8 @@ reading of the plan, after the first RTL.
      - The partition clears both delay-line SRAMs after a core reset, and a
        carrier's 12 words in each before it becomes active.
      - ``reset`` and ``reenable`` (partition), ``reset_core`` and
-       ``midtraffic`` (top); gate simulation from random starts not run yet
+       ``midtraffic`` (top); gate simulation from random starts passes on
+       the partition's final netlist and on the routed top's
    * - 4
      - BIST entry and exit with traffic running accessed an SRAM next to an
        ``A_BIST_EN`` change, which the datasheet forbids, and March data left
@@ -50,7 +52,8 @@ reading of the plan, after the first RTL.
      - The engine leaves an idle cycle either side of each change, outputs
        stay quiet from the start until the core reset that follows.
      - ``bist`` runs of both benches, with the SRAM access assertion in the
-       RTL; the same run on the final netlist is not run yet
+       RTL; the top's ``bist`` run passes on the routed top's netlist from
+       three random starts and all ones (sign-off gate simulation)
    * - 5
      - The TAP accepted a BIST command during a core reset, and the core
        started BIST in mid-traffic when the reset ended.
@@ -79,7 +82,10 @@ reading of the plan, after the first RTL.
      - minor
      - About 1.10 ns (data, mask) and 1.00 ns (address) at the slow corner
        size the SRAM clock's useful skew or hold delay.
-     - hold at both corners in the partition's sign-off run (not run yet)
+     - hold at both corners in the partition's sign-off run: no SRAM pin is
+       among the worst hold paths after the tree's repair, but the partition
+       misses hold at 122 endpoints after routing (-0.359 ns at fast, the
+       worst on the CIC's scan data pins)
    * - 9
      - The locked cell counts are twice the planned 18,000 and 12,000.
      - minor

@@ -65,3 +65,35 @@ corner. Overflow and DRC are given once routing exists.
      - not placed
      - not placed
      - 223,701; control_regs address to response_rdata, 14 levels, 32 endpoints
+   * - partition run 6 (RTL of this landing), three restarts
+     - routed, GDS; sign-off run
+     - -9.360 (sign-off, extracted)
+     - -64.5
+     - -0.355 (fast, 132 endpoints)
+     - 0
+     - 0 (router, drc deck); LVS clean
+     - 988,474 placed, 63.7%; partition_route.rst
+   * - partition run 6 after the ECO stage
+     - routed, GDS; sign-off timing and layout groups
+     - -9.515
+     - -64.2
+     - -0.359 (fast, 122 endpoints)
+     - 0
+     - 0 (router); 1 antenna violation
+     - 988,474; partition_route.rst
+   * - top debug run on the previous landing's RTL
+     - detailed routing
+     - -3.245 (after the tree, placement RC)
+     - -27.6
+     - -0.040
+     - 0
+     - 0 (router)
+     - 222,605 at synthesis; top_route.rst
+   * - top run 8 (RTL of this landing, partition views from its tree)
+     - routed, GDS; sign-off in three runs
+     - -1.973 (sign-off, func); -20.88 (shift)
+     - -263.5
+     - -0.912 (slow), -0.350 (fast)
+     - 0
+     - 0 (router); LVS 18 faults at the partitions' edges; DRC @TOP_DRC@
+     - 377,700 placed cells (own); top_route.rst

@@ -1,0 +1,118 @@
+Top to GDS
+==========
+
+Two runs of the top's flow took it to a routed database, both with the
+partition's views from its clock-tree database (``ANTENNA_STAGE=4_cts``), so
+that the top could start while the partition was routed. The final stage and
+the GDS of the second run were made afterwards from its routed database, with
+the routed partition's GDS.
+
+Debug run on the landed RTL
+---------------------------
+
+The first run used the RTL of the previous landing, to try the top's scripts:
+scan by clock domain (chains of 663 and 664 flops on ``clk``, 88 on ``pclk``,
+27 on ``tck``), the soft blockages over the corridor and channels, 1,286
+antenna diodes at the partitions' pins, and routing. Detailed routing took
+29 minutes on four threads and ended with 0 violations. Its placement check
+stopped on the 16 GSM FIFO endpoints of the constant carrier bit, which the
+new RTL removes. Two faults came out of it:
+
+- The partitions' scan chains ran to scan ports on the west edge, up to
+  6 mm away. After the tree, ``u_ant3/scan_out[2]`` to ``scan_out[26]`` read
+  -1.597 ns and ``scan_in[37]`` to the TAP's first flop -3.245 ns against
+  the core clock. Each partition's scan ports now sit beside it, and the
+  ``pclk`` and ``tck`` chains' ports are timed against their own clocks.
+- Flat timing of that database gave a clock insertion delay of about 7.6 ns
+  on ``clk`` (the tree's root was on the west edge, with a repeater every
+  100 um). ``clk`` now enters at the middle of the south edge, and the top's
+  tree steps 200 um.
+
+First run on the final top RTL
+------------------------------
+
+========================  ==================================================
+Stage                     Result
+========================  ==================================================
+synthesis                 12,465 cells, 2,803 flops (own logic)
+scan                      4 x 672 flops on ``clk``, 88 on ``pclk``, 27 on
+                          ``tck``
+after the tree            WNS -0.087 ns (gsm_power, 35 levels), fast hold
+                          +0.038 ns, placement parasitics; insertion delay
+                          5.97 ns at a top flop (slow)
+global routing            no repair (``SKIP_INCREMENTAL_REPAIR``), 278 s
+detailed routing          5,111 s with the antenna rounds, 0 violations
+floorplan check           passes: channels 39.84 um, corridor 40.0 um, strip
+                          21.1% used, 2 cells in the channels, 405 in the
+                          corridor (the antenna inputs' port buffers)
+scan shift simulation     38 chains pass with the partition's final netlist
+========================  ==================================================
+
+Sign-off
+--------
+
+The top was judged in three runs with their own output folders, which
+together cover every check: ``rxfe_top-main`` (all but the decks and gate
+simulation), ``rxfe_top-gatesim`` and ``rxfe_top-decks``; coverage and
+mutants come from the bench runs of the same RTL. The partition views in
+these runs are those of the routed partition before its ECO.
+
+Passed in ``rxfe_top-main``: lock, design, size, placement, antenna, equiv,
+grid, routing (0 router violations), bench (17 runs), power (124.6 mW, of
+which 114.3 mW the partitions' own runs), parasitics, corners, rtl,
+exceptions, constrained, sdc and goals. Structure passed once the constant
+carrier bit and the unread APB inputs were listed (``rxfe_top-struct``).
+Failed:
+
+::
+
+    FAIL  slack        35 of 63 items passed
+      setup/func/slow_1p08V_125C: -1.9726 ns, u_gsm_merge.g_fifo[3].u_fifo.count[1]
+        to u_gsm_merge.gsm_tdata[1]; 543 of 6146 endpoints miss
+      recovery/func/slow_1p08V_125C: -1.0732 ns, u_reset_pipeline.core_stage to
+        u_gsm_merge.u_power.g_power[8].entry_power[2]/RESET_B; 876 endpoints
+      hold/func/slow_1p08V_125C: -0.91177 ns, u_ant1/gsm_out_data[11] to
+        u_gsm_merge.g_fifo[1].u_fifo.g_entry[1].word[11]; 375 endpoints
+      setup/shift/slow_1p08V_125C: -20.88 ns, rst_n to u_apb_slave.u_core_sync.stage1
+    FAIL  ir           drop/VDD: 2.9329 % (at most 1), 35.2 mV at clkbuf_1_1_1_clk
+    FAIL  electrical   slew up to 4.799 ns (284 pins), capacitance up to 736.3 fF
+    FAIL  clocks       slew 161.64 ps at typical on u_tap_reset_sync.stage2 (limit 150)
+    FAIL  macros       lef/rxfe_antenna: 6 differences from the LEF that the layout
+                       was made with (obstructions on Metal1 to Metal5 and one more)
+    FAIL  crossings    u_tap_user_register.u_core_sync.stage1 feeds scan_out[37]
+    FAIL  levels       the partition's run is FAIL
+    ERROR record       runs/signoff.csv has no row for rxfe_top
+
+Gate simulation (``rxfe_top-gatesim``, on this RTL in ``rxfe_top-gatesim5``):
+every one of the 12 runs passes on the routed top's netlist from three
+random starts and from all ones, memory BIST through the TAP included. On
+the synthesized netlist the runs stopped at 4 ns on the partitions' schedule
+assertions, which judged random state at the first edge before the reset had
+reached them. With the assertions sampled at the falling edge
+(``rxfe_top-gatesim5``) all 24 items pass, synthesized and routed netlists.
+
+Decks (``rxfe_top-decks``): LVS finds 18 faults at the partitions' edges,
+where top wires touch the partitions' inner Metal2 (for example at
+3,606.80, 618.39 um, on the west edge of ``u_ant2``), because the top was
+routed against the clock-tree view's obstructions. DRC: @TOP_DRC@
+
+What is open
+------------
+
+- Setup and recovery: the top skipped timing repair at global routing and
+  got no ECO. The worst setup path ends at ``u_gsm_merge.gsm_tdata`` from the
+  FIFO counts, and ``in_ready`` of two GSM FIFOs drives 736 and 507 fF
+  (limit 300). Recovery misses on the top's reset from ``core_stage`` to 876
+  endpoints: one reset flop drives the whole top.
+- Hold: 375 endpoints at the partitions' outputs (worst ``u_ant1/gsm_out_data``
+  into the GSM FIFO, -0.912 ns at slow). The tree was balanced to the
+  insertion delay of the clock-tree view, not the routed one.
+- The supply grid: the sign-off drop is 2.93% on VDD and 2.39% on VSS
+  against 1.0%, at a clock buffer in the channel between ``u_ant1`` and
+  ``u_ant2``. The five taps feed one TopMetal2 strap each, and the straps
+  are joined north to south only through TopMetal1 in the channels and the
+  partitions' pins; fed over every strap, the drop is 0.11% (own check). The
+  grid needs north-south TopMetal2 or wider TopMetal1 in the channels.
+- ``macros``: the partition's LEF changed its obstructions between the
+  clock-tree view that the top was built with and the routed one. The next
+  run of the top must start from the routed partition's views.
