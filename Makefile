@@ -36,7 +36,8 @@ mutants:
 	done
 
 # Constraints and taps before routing
-early: place-antenna synth-top
+early: place-antenna
+	$(MAKE) synth-top ANTENNA_STAGE=3_place
 	signoff run signoff/rxfe_antenna.toml -j $(JOBS) --early build/flow/rxfe_antenna/3_place.odb --out build/signoff/early-rxfe_antenna
 	signoff run signoff/rxfe_top.toml -j $(JOBS) --early build/flow/rxfe_top/1_synth.v --out build/signoff/early-rxfe_top
 

@@ -125,11 +125,13 @@ $(ANTENNA_DIR)/final.done: $(ANTENNA_DIR)/eco.done
 # Partition abstract for the top, one timing view a session, because with
 # several corners loaded the fast view gets the slow clock-to-output. Each
 # view gets a library name of its own. ANTENNA_STAGE picks the database; a
-# view from 4_cts only lets the top's floorplan start early.
+# view from 3_place or 4_cts only lets the top start early (CI's early
+# checks of the top read the one from 3_place).
 abstract-antenna: $(ANTENNA_DIR)/abstract.done
 
 ANTENNA_STAGE ?= 6_final
-abstract_stamp = $(if $(filter 6_final,$(ANTENNA_STAGE)),$(ANTENNA_DIR)/final.done,$(ANTENNA_DIR)/cts.done)
+stage_stamps := 3_place:place.done 4_cts:cts.done 6_final:final.done
+abstract_stamp = $(ANTENNA_DIR)/$(patsubst $(ANTENNA_STAGE):%,%,$(filter $(ANTENNA_STAGE):%,$(stage_stamps)))
 
 $(ANTENNA_DIR)/abstract.done: $(abstract_stamp) $(FLOW_ROOT)/flow/common/abstract.tcl $(ANTENNA_SDC)
 	for corner in slow fast typ; do \
