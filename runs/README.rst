@@ -95,5 +95,5 @@ corner. Overflow and DRC are given once routing exists.
      - -263.5
      - -0.912 (slow), -0.350 (fast)
      - 0
-     - 0 (router); LVS 18 faults at the partitions' edges; DRC @TOP_DRC@
+     - 0 (router); LVS 18 faults at the partitions' edges; DRC not finished at landing (over 55 minutes)
      - 377,700 placed cells (own); top_route.rst

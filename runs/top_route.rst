@@ -94,7 +94,9 @@ reached them. With the assertions sampled at the falling edge
 Decks (``rxfe_top-decks``): LVS finds 18 faults at the partitions' edges,
 where top wires touch the partitions' inner Metal2 (for example at
 3,606.80, 618.39 um, on the west edge of ``u_ant2``), because the top was
-routed against the clock-tree view's obstructions. DRC: @TOP_DRC@
+routed against the clock-tree view's obstructions. DRC had not finished when this landing was made (the deck had run for over
+55 minutes on the flattened top with its four partitions), so the top has no
+DRC count yet.
 
 What is open
 ------------
