@@ -461,12 +461,17 @@ reorder band, the odd 64x64 (pins north), the filterbank band with its
 multipliers, the even 64x64 (pins south) and the front end (NCO, mixer, CIC)
 under the north edge. The east column, about 900 um wide and full height,
 holds the LMS canceller, the GSM output, the configuration registers and BIST,
-and carries every north-south signal. No signal crosses an SRAM. Inputs are on
-the north edge above the units that take them, outputs on the south edge.
+and carries most north-south signals. Inputs are on the north edge above the
+units that take them, outputs on the south edge.
 
 Signals use Metal1 to TopMetal1. The grid has Metal1 rails, Metal5 straps that
 cross the SRAMs' Metal4 supply pins and the logic, and TopMetal1 straps, which
-are the partition's supply pins.
+are the partition's supply pins. The SRAMs obstruct only Metal1 to Metal4, and
+signals may cross them on Metal5 and TopMetal1 between the straps. The plan
+kept both layers over the SRAMs for power alone, but placement spreads the
+filterbank and the CIC over both sides of the even 64x64, and in the first
+routed partition their nets ran round the end of the SRAM column, up to
+1.5 mm, and missed setup by 9.5 ns.
 
 Top outline
 ~~~~~~~~~~~
@@ -491,9 +496,12 @@ the west edge misses the 40% budget of the core clock in ``func`` (by 1.6 ns
 in the first layout). The four ``clk`` chains of the top's own flops start and
 end on the south edge.
 
-The top's grid has TopMetal2 straps (6 um at a 40 um pitch) over the whole die,
-which reach the partitions' TopMetal1 supply pins, and TopMetal1 straps and
-Metal1 rails for its own cells. VDD and VSS each enter at five TopMetal2 taps,
+The top's grid has TopMetal2 straps (12 um at a 40 um pitch, one rail in
+each 20 um) over the whole die, which reach the partitions' TopMetal1 supply
+pins, and TopMetal1 straps (4 um at a 25.2 um pitch) and Metal1 rails for its
+own cells. The partitions obstruct TopMetal1, so current from a tap reaches a
+partition through TopMetal1 in the channels, the corridor and the side
+margins, and these straps are wider than the partition's own. VDD and VSS each enter at five TopMetal2 taps,
 three on the north edge at one sixth, one half and five sixths of the width,
 and two on the south edge at one quarter and three quarters.
 

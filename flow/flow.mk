@@ -94,30 +94,33 @@ $(ANTENNA_DIR)/cts.done: $(ANTENNA_DIR)/place.done $(ANTENNA_FLOW)/cts.tcl
 	grep -E "^(wns|tns|hold)" $(ANTENNA_DIR)/cts_timing.txt
 	touch $@
 
-# Global routing without the flow's repair there, which is slow at this size
-# and judged on estimates; the routed database's last misses are mended by
-# the ECO stage on extracted parasitics. Then detailed routing and fill cells.
+# Global routing with the flow's repair of slew, capacitance, setup and hold
+# on global-route parasitics (margins of 20% on the slew and capacitance
+# limits, since the SRAMs' typical-corner pin limits lie below the slow
+# corner's that the flow repairs to); the routed database's last misses are
+# mended by the ECO stage on extracted parasitics. Then detailed routing and
+# fill cells.
+GRT_REPAIR = SKIP_INCREMENTAL_REPAIR=0 SLEW_MARGIN=20 CAP_MARGIN=20
 $(ANTENNA_DIR)/route.done: $(ANTENNA_DIR)/cts.done $(ANTENNA_FLOW)/route.tcl
-	$(call timed,global_route,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-5_1_grt SKIP_INCREMENTAL_REPAIR=1
+	$(call timed,global_route,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-5_1_grt $(GRT_REPAIR)
 	$(call timed,detail_route,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(ANTENNA_RESULTS)/5_route.odb $(ANTENNA_RESULTS)/5_route_routed.odb
 	cp $(ANTENNA_RESULTS)/5_route.sdc $(ANTENNA_RESULTS)/5_route_routed.sdc
 	touch $@
 
-# ECO on the routed partition: the nets that run round an SRAM are routed
-# again across it. It writes 5_route.odb again.
-eco-antenna: $(ANTENNA_DIR)/eco.done
-
-$(ANTENNA_DIR)/eco.done: $(ANTENNA_DIR)/route.done $(ANTENNA_FLOW)/eco_crossing.tcl
-	$(call timed,eco_crossing,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) run \
-	  RUN_SCRIPT=$(ANTENNA_FLOW)/eco_crossing.tcl RUN_LOG_NAME_STEM=5_5_eco_crossing
-	touch $@
+# ECO on the routed partition, run by hand and not yet part of the chain: it
+# repairs slew, setup and hold on extracted parasitics, routes the touched
+# nets again and writes 5_route.odb, so the final stage has to run again.
+eco-antenna: $(ANTENNA_DIR)/route.done $(ANTENNA_FLOW)/eco.tcl
+	$(call timed,eco,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) run \
+	  RUN_SCRIPT=$(ANTENNA_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	rm -f $(ANTENNA_DIR)/final.done
 
 # Metal fill, extraction and the final database, netlist, SPEF and GDS
 final-antenna: $(ANTENNA_DIR)/final.done
 
-$(ANTENNA_DIR)/final.done: $(ANTENNA_DIR)/eco.done
+$(ANTENNA_DIR)/final.done: $(ANTENNA_DIR)/route.done
 	$(call timed,final,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-finish
 	$(call timed,gds,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-gds
 	touch $@
@@ -206,13 +209,21 @@ $(TOP_DIR)/cts.done: $(TOP_DIR)/place.done $(TOP_FLOW)/cts.tcl
 	grep -E "^(wns|tns|hold)" $(TOP_DIR)/cts_timing.txt
 	touch $@
 
+# The top repairs at global routing too, with a wider slew margin, since the
+# antenna diodes at the partitions' pins load the channel nets after repair.
+GRT_REPAIR_TOP = SKIP_INCREMENTAL_REPAIR=0 SLEW_MARGIN=40 CAP_MARGIN=20
 $(TOP_DIR)/route.done: $(TOP_DIR)/cts.done $(addprefix $(TOP_FLOW)/,route.tcl antenna.tcl)
-	$(call timed,global_route,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-5_1_grt SKIP_INCREMENTAL_REPAIR=1
+	$(call timed,global_route,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-5_1_grt $(GRT_REPAIR_TOP)
 	$(call timed,detail_route,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(TOP_DIR)/final.done: $(TOP_DIR)/route.done
+# The top's GDS takes in the partition's, so it follows the partition's final
+# stage too. A partition routed again after the top keeps its pins, and the
+# top's instances move onto its current abstract first.
+$(TOP_DIR)/final.done: $(TOP_DIR)/route.done $(ANTENNA_DIR)/final.done $(TOP_FLOW)/partition_view.tcl
+	env RXFE_PARTITION_LEF=$(ANTENNA_RESULTS)/rxfe_antenna.lef $(call orfs,rxfe_top,$(TOP_RTL)) run \
+	  RUN_SCRIPT=$(TOP_FLOW)/partition_view.tcl RUN_LOG_NAME_STEM=5_4_partition_view
 	$(call timed,final,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-finish
 	$(call timed,gds,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-gds
 	touch $@

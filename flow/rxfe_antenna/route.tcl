@@ -14,14 +14,6 @@ foreach layer {Metal4 Metal5 TopMetal1} {
   set_global_routing_layer_adjustment $layer 0.15
 }
 
-# No signal crosses an SRAM, so the straps over the column carry only power
-set micron [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach role [dict keys $::sram_masters] {
-  set sram [find_sram $role]
-  if {![$sram isPlaced]} continue
-  set box [$sram getBBox]
-  set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { expr {double($value) / $micron} }]
-  foreach layer {Metal5 TopMetal1} {
-    set_global_routing_region_adjustment $region -layer $layer -adjustment 1.0
-  }
-}
+# Metal5 and TopMetal1 stay open over the SRAMs, whose obstructions stop at
+# Metal4. With both closed, the filterbank's nets from one side of the even
+# 64x64 to the other ran up to 1.5 mm round the column (-9.5 ns).
