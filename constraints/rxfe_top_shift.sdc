@@ -39,3 +39,13 @@ foreach {reference inputs outputs} [list $core $core_inputs $core_outputs $apb $
   set_output_delay {*}$reference -max 20.0 $outputs
   set_output_delay {*}$reference -min 0.0 $outputs
 }
+
+# The core reset port also feeds the core reset's synchronizers in the pclk
+# and tck domains (u_apb_slave.u_core_sync, u_tap_user_register.u_core_sync). Those are
+# crossings between asynchronous clocks, whose 8.5 ns bound counts from the
+# port's clock edge, so with the 20 ns input delay the bound can never be met
+# (-20.88 ns in the first routed top). In shift the synchronizers' D inputs
+# are not selected (scan_en holds every scan flop on its scan input), so
+# these two paths between clocks are false here; rst_n stays timed against
+# clk into the registers that it reaches through the bypass.
+set_false_path -from [get_ports rst_n] -to [get_clocks {pclk tck}]

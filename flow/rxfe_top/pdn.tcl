@@ -15,8 +15,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -spacing 23.0 -pitch 50.4 -offset 12.6
-add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -spacing 14.0 -pitch 40.0 -offset 10.0
+# Every path from a tap into a partition runs north-south on TopMetal1 in the
+# channels, corridor and margins, so these straps are wider than the
+# partition's (2.93% drop on VDD with 2.2 um at 50.4 um and 6 um TopMetal2).
+# The TopMetal2 centres stay on the taps: VSS at 70.48 + 40k um, VDD 20 um up.
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -spacing 8.6 -pitch 25.2 -offset 6.3
+add_pdn_stripe -grid core -layer TopMetal2 -width 12.0 -spacing 8.0 -pitch 40.0 -offset 10.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

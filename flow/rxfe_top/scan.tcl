@@ -44,11 +44,11 @@ proc stitch_chain {flops index} {
   # A chain that ends on a synchronizer's first stage breaks the crossing
   # check after layout, so the last flop that is no first stage moves to the
   # end. The tck chain holds several synchronizers in a row.
-  for {set index [expr {[llength $flops] - 1}]} {$index >= 0} {incr index -1} {
-    if {![string match *stage1* [[lindex $flops $index] getName]]} break
+  for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
+    if {![string match *stage1* [[lindex $flops $last] getName]]} break
   }
-  if {$index >= 0} {
-    set flops [concat [lreplace $flops $index $index] [list [lindex $flops $index]]]
+  if {$last >= 0} {
+    set flops [concat [lreplace $flops $last $last] [list [lindex $flops $last]]]
   }
 
   set net [port_net "scan_in\[$index\]"]
