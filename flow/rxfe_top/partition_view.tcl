@@ -29,12 +29,13 @@ proc obstructions {master} {
   }
 }
 
-# Load the LEF as a library of its own, under a name not yet taken
+# Load the LEF as a library of its own, under a name not yet taken, and
+# outside the results, whose LEFs the GDS step reads with the DEF
 set index 1
 while {[$db findLib rxfe_antenna_view$index.lef] ne "NULL"} {
   incr index
 }
-set copy [file join $::env(RESULTS_DIR) rxfe_antenna_view$index.lef]
+set copy [file join $::env(OBJECTS_DIR) rxfe_antenna_view$index.lef]
 file copy -force $lef $copy
 set library [odb::read_lef $db $copy]
 set new [$library findMaster rxfe_antenna]
