@@ -97,3 +97,19 @@ corner. Overflow and DRC are given once routing exists.
      - 0
      - 0 (router); LVS 18 faults at the partitions' edges; DRC not finished at landing (over 55 minutes)
      - 377,700 placed cells (own); top_route.rst
+   * - partition, second routed run (SRAMs open to Metal5 and TopMetal1, repair at global routing)
+     - GDS, whole sign-off run
+     - -2.482
+     - -7.30
+     - -0.092
+     - 0
+     - 1 (M2.b)
+     - 993,761 (64.0%); partition_route.rst
+   * - top, third run (wider grid straps, repair at global routing)
+     - GDS, whole sign-off run
+     - -1.699
+     - -427.9
+     - -0.246
+     - 0
+     - see top_route.rst
+     - top_route.rst

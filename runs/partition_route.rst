@@ -1,12 +1,111 @@
 Partition to GDS
 ================
 
-Run: ``make final-antenna abstract-antenna`` on the RTL and scripts of this
-landing, 8 threads (4 for the ECO), 2026-12-23, in ``build/flow/rxfe_antenna``.
+Second routed run
+-----------------
+
+Run: ``make route-antenna abstract-antenna`` on 2026-12-23 from the clock-tree
+database of the first run (synthesis, placement and tree unchanged), 8
+threads. Two changes went in, both aimed at the first run's -9.5 ns:
+global routing may use Metal5 and TopMetal1 over the SRAMs, and it repairs
+slew, capacitance, setup and hold on its own parasitics
+(``SKIP_INCREMENTAL_REPAIR=0``, 20% slew and capacitance margins).
+
+==============================  ==============  ==============
+Figure                          first run       second run
+==============================  ==============  ==============
+global routing                  808 s           710 s
+WNS at global route, repaired   not repaired    -1.087 -> -0.139 ns
+hold at global route            not repaired    181 buffers, +0.05 ns
+detailed routing                4,288 s         5,102 s
+router violations               0               0
+setup, slow (sign-off)          -9.360 ns       -2.482 ns (9 endpoints)
+setup, typical (sign-off)       -1.694 ns       +0.579 ns
+hold, fast (sign-off)           -0.355 ns       -0.092 ns (22 endpoints)
+clock pin slew, typical         859 ps          518 ps (47 pins)
+slew pins over, slow            130             31
+DRC markers                     0               1 (M2.b)
+placed cells, utilization       53,999, 63.7%   54,299, 64.0%
+==============================  ==============  ==============
+
+Detailed routing took 29 minutes for its first pass and then five antenna
+rounds of about 14 minutes each, which found 17, 7, 1, 1 and 1 violations.
+The last net was left with its violation; sign-off's antenna check passes.
+Fewer rounds and a diode by ECO would have saved most of the hour.
+
+The remaining setup misses are the same kind of net, fewer and shorter. The
+worst path ends in a 316 fF net from ``_101295_`` (at 466, 794 um, north of
+the even 64x64) to ``u_cic.g_pipe[3].data[25]`` (539, 586 um, south of it),
+which global routing still took round the east end of the SRAM column:
+
+::
+
+     1  316.3364    4.0290    3.0043   12.0644 ^ _101295_/Y (sg13g2_xnor2_1)
+                    4.0406    0.1876   12.2520 ^ u_cic.g_pipe[3].data[25]$_DFF_PN0_/D
+                                       -2.4820   slack (VIOLATED)
+
+Over an SRAM the only vertical layer left is TopMetal1, at a 2.28 um pitch
+and shared with the grid's straps, so a few columns of tiles carry every
+crossing, and global routing detours the rest. Only 140 guide pieces of the
+whole partition use TopMetal1. The cure is in placement: the CIC and
+filterbank cells must stay in their bands, as the floorplan intends, so that
+few nets need to cross. The clock slew misses are leaves of
+``u_filterbank.g_multiplier[3]`` whose clock nets run the same way.
+
+The one DRC marker is M2.b (Metal2 space 0.21 um) at (965.76, 320.63), at
+the row edge under two abutting ``sg13g2_buf_16`` clock buffers of
+``u_lms.sample_clk``. The router's own check reported none there.
+
+The whole ``signoff run signoff/rxfe_antenna.toml --record`` on this
+database (2026-12-23, -j 10, 41 minutes, most of it the DRC deck)
+passed 25 checks and ended FAIL on drc; slack, clocks and electrical are
+open in ``signoff/pending``. Its figures are in ``runs/signoff.csv``.
+
+::
+
+    OPEN  slack        55 of 63 items passed
+      fail setup/func/slow_1p08V_125C: -2.482 ns, u_cic.g_pipe[2].data[1] to
+        u_cic.g_pipe[3].data[25]; 9 of 14620 endpoints miss
+      fail hold/func/fast_1p32V_m40C: -0.0918 ns, u_mbist.even_bist_men to
+        u_mbist.address[3]/SCD; 22 of 14620 endpoints miss
+    OPEN  clocks       12 of 15 items passed (slew 517.58 ps at typical)
+    OPEN  electrical   19 of 28 items passed (31 slew pins, 9 capacitance pins)
+    FAIL  drc          3 of 4 items passed (rule/M2.b: 1)
+    PASS  lvs, gatesim (18), mutants (27 of 30, 19 of 20), power (28.59 mW),
+          ir (0.078%), antenna, equiv, coverage and the rest
+
+ECO script
+~~~~~~~~~~
+
+``flow/rxfe_antenna/eco.tcl`` (``make eco-antenna``) repairs slew, setup
+and hold on extracted parasitics, legalizes only new and resized cells,
+and routes the touched nets again. It was run once, on the first run's
+routed database with 3 threads, and is not part of the landed build:
+
+==============================  ================  ==============
+Figure (extracted)              before            after
+==============================  ================  ==============
+setup, slow                     -7.901 ns         -3.115 ns
+hold, fast                      -0.404 ns (155)   -0.006 ns (1)
+hold, slow                      -0.316 ns (29)    +0.104 ns
+slew / capacitance violations   87 / 23           44 / 4
+router / antenna violations     not run           0 / 0
+run time                                          72 minutes
+==============================  ================  ==============
+
+Extraction rewrites the routed wires in place, and the router then stops on
+those at SRAM pins and ports (``DRT-1010``), so the script keeps a copy of
+each wire while extracting and puts it back.
+
+First routed run
+----------------
+
+Run: ``make final-antenna abstract-antenna`` on the RTL and scripts of the
+first landing, 8 threads (4 for the ECO), 2026-12-23, in ``build/flow/rxfe_antenna``.
 The run was restarted three times on what it showed.
 
 Antenna repair at global routing
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first global route took 5 minutes with no overflow, and then its antenna
 repair ran for over 50 minutes without a line of output. A stack trace showed
@@ -45,14 +144,14 @@ reading; the worst path that sign-off also sees was -0.079 ns (NCO
 ``slot_carrier`` to ``angle_carry``, 27 levels).
 
 Routing
--------
+~~~~~~~
 
 Global routing without the flow's repair took 808 s and left no overflow;
 detailed routing with five rounds of antenna repair took 4,288 s and ended with
 0 violations and 0 antenna violations.
 
 Sign-off on the routed partition
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The whole ``signoff run signoff/rxfe_antenna.toml`` on this database is listed
 in the README with every group. Its timing was far off:
@@ -74,7 +173,7 @@ end, up to 1.5 mm. Placement parasitics could not see it, and the flow skipped
 repair at global routing, where it would have shown.
 
 ECO
----
+~~~
 
 The first ECO round (``eco.tcl``: repair on the extracted parasitics, legalize,
 reroute the nets of changed cells) brought setup from -6.74 to -3.91 ns and

@@ -1,6 +1,81 @@
 Top to GDS
 ==========
 
+Third run
+---------
+
+Run: ``make final-top`` on 2026-12-23 from synthesis, 6 threads, with the
+views of the first routed partition (its final stage), while the partition
+was routed again. Changes against the second run:
+
+- The grid: TopMetal1 straps of 4 um at a 25.2 um pitch and TopMetal2 straps
+  of 12 um, one rail in each 20 um. The partitions obstruct TopMetal1, so all
+  current from a tap reaches a partition through TopMetal1 in the channels,
+  the corridor and the margins, and a north tap's TopMetal2 strap is up to
+  600 um from the nearest channel.
+- The tck chain's last flop is no synchronizer stage. The first version of
+  that fix reused the chain number as its loop variable, and this run's
+  placement stopped on it (``no port scan_in[671]``).
+- Repair at global routing (slew margin 40%, capacitance 20%).
+- In ``shift``, ``rst_n`` into the pclk and tck core-reset synchronizers is
+  a false path.
+- Before the final stage the partition instances move onto the partition's
+  current abstract (``partition_view.tcl``). The second routed partition
+  kept its pins, and its obstructions start 0.305 um further east, inside
+  the old ones. Its first version wrote the abstract's copy into the
+  results folder, where the GDS step read it as a second LEF of the same
+  macro, and the step was run again with the copy elsewhere.
+
+========================  ==================================================
+Stage                     Result
+========================  ==================================================
+synthesis                 12,465 cells, 2,803 flops, 224,191 um2 (own logic)
+scan                      4 x 672 flops on ``clk``, 88 on ``pclk``, 27 on
+                          ``tck``
+after the tree            WNS -1.587 ns (gsm_power, 43 levels), fast hold
+                          +0.030 ns, placement parasitics
+global routing            no overflow; repair: setup -1.518 -> -0.279 ns
+                          (15 endpoints), hold stayed at -0.181 ns (352
+                          endpoints, no buffer accepted); 2,945 s
+detailed routing          4,618 s with five antenna rounds (11, 4, 1, 2
+                          left), 0 violations
+========================  ==================================================
+
+Sign-off
+~~~~~~~~
+
+The whole ``signoff run signoff/rxfe_top.toml --record`` (-j 12) ran on this
+database with the second routed partition's views. The partition's timing
+views changed after the top was built, so its hold at the partition outputs
+is judged against a tree balanced to the earlier views.
+
+::
+
+    OPEN  slack        40 of 63 items passed
+      fail setup/func/slow_1p08V_125C: -1.6992 ns, u_gsm_merge.u_power.energy_select[3]
+        to u_gsm_merge.u_power.g_accumulator[0].entry_sum[23]; 754 of 6146 endpoints miss
+      fail hold/func/slow_1p08V_125C: -0.59557 ns, u_ant1/grid_out_valid to
+        u_lte_interleave.near_valid[1]; 280 of 6092 endpoints miss
+      fail hold/func/fast_1p32V_m40C: -0.24636 ns, u_ant1/gsm_out_valid to
+        u_gsm_merge.g_fifo[1].u_fifo.write_pointer[0]; 379 of 6092 endpoints miss
+      fail removal/shift/slow_1p08V_125C: -0.58336 ns, rst_n to u_reset_pipeline.u_sync.stage1
+    OPEN  electrical   169 slew pins at slow (worst 3.86 ns), 22 capacitance pins
+                       (u_control_regs.cfg_wdata[17] 808 fF)
+    OPEN  clocks       slew 261 ps at typical on u_tap_reset_sync, clk port skew 0.537 ns
+    FAIL  constrained  crossings/shift: clk to pclk and clk to tck have no bound
+    PASS  ir           0.95% VDD, 0.87% VSS at the five taps (2.93% and 2.39% before)
+    PASS  macros, crossings, structure, equiv, bench, placement, antenna, grid,
+          parasitics, corners, exceptions, sdc, routing, coverage
+
+The shift exception was the wrong cure: sign-off wants every crossing bounded,
+so the two paths need a ``set_max_delay`` that counts the port's 20 ns input
+delay instead of a false path.
+
+RESULTS_OF_DECKS
+
+Earlier runs
+------------
+
 Two runs of the top's flow took it to a routed database, both with the
 partition's views from its clock-tree database (``ANTENNA_STAGE=4_cts``), so
 that the top could start while the partition was routed. The final stage and
@@ -8,7 +83,7 @@ the GDS of the second run were made afterwards from its routed database, with
 the routed partition's GDS.
 
 Debug run on the landed RTL
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first run used the RTL of the previous landing, to try the top's scripts:
 scan by clock domain (chains of 663 and 664 flops on ``clk``, 88 on ``pclk``,
@@ -29,7 +104,7 @@ new RTL removes. Two faults came out of it:
   tree steps 200 um.
 
 First run on the final top RTL
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ========================  ==================================================
 Stage                     Result
@@ -48,8 +123,8 @@ floorplan check           passes: channels 39.84 um, corridor 40.0 um, strip
 scan shift simulation     38 chains pass with the partition's final netlist
 ========================  ==================================================
 
-Sign-off
---------
+Sign-off of the second run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The top was judged in three runs with their own output folders, which
 together cover every check: ``rxfe_top-main`` (all but the decks and gate
@@ -97,24 +172,3 @@ where top wires touch the partitions' inner Metal2 (for example at
 routed against the clock-tree view's obstructions. DRC had not finished when this landing was made (the deck had run for over
 55 minutes on the flattened top with its four partitions), so the top has no
 DRC count yet.
-
-What is open
-------------
-
-- Setup and recovery: the top skipped timing repair at global routing and
-  got no ECO. The worst setup path ends at ``u_gsm_merge.gsm_tdata`` from the
-  FIFO counts, and ``in_ready`` of two GSM FIFOs drives 736 and 507 fF
-  (limit 300). Recovery misses on the top's reset from ``core_stage`` to 876
-  endpoints: one reset flop drives the whole top.
-- Hold: 375 endpoints at the partitions' outputs (worst ``u_ant1/gsm_out_data``
-  into the GSM FIFO, -0.912 ns at slow). The tree was balanced to the
-  insertion delay of the clock-tree view, not the routed one.
-- The supply grid: the sign-off drop is 2.93% on VDD and 2.39% on VSS
-  against 1.0%, at a clock buffer in the channel between ``u_ant1`` and
-  ``u_ant2``. The five taps feed one TopMetal2 strap each, and the straps
-  are joined north to south only through TopMetal1 in the channels and the
-  partitions' pins; fed over every strap, the drop is 0.11% (own check). The
-  grid needs north-south TopMetal2 or wider TopMetal1 in the channels.
-- ``macros``: the partition's LEF changed its obstructions between the
-  clock-tree view that the top was built with and the routed one. The next
-  run of the top must start from the routed partition's views.
