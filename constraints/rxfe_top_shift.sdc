@@ -13,9 +13,9 @@ source constraints/rxfe_top_electrical.sdc
 source constraints/rxfe_top_crossings.sdc
 
 # Port budgets, 40% of 50 ns on every port, against the core clock, or the
-# port's own clock for APB and TAP. The tester drives the resets like any
-# other input here, and in test mode they bypass the synchronizers, so they
-# are timed against their own clocks.
+# port's own clock for APB and TAP. The tester drives presetn and trst_n like
+# any other input here, and in test mode they bypass the synchronizers, so
+# they are timed against their own clocks.
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set apb [at_mean_arrival pclk]
@@ -26,7 +26,7 @@ for {set chain 0} {$chain < 36} {incr chain} {
 }
 set apb_inputs [get_ports {presetn paddr[*] psel penable pwrite pwdata[*] scan_in[36]}]
 set tap_inputs [get_ports {trst_n tap_tdi tap_sel tap_capture tap_shift tap_update scan_in[37]}]
-set core_inputs [get_ports [concat {rst_n ant*_iq_data[*] ant*_iq_valid ant*_grid_data[*] ant*_grid_valid ant*_grid_first
+set core_inputs [get_ports [concat {ant*_iq_data[*] ant*_iq_valid ant*_grid_data[*] ant*_grid_valid ant*_grid_first
   gsm_tready scan_en test_mode} [lmap chain $core_chains { string cat "scan_in\[" $chain "\]" }]]]
 set core_outputs [get_ports [concat {lte_tdata[*] lte_tvalid lte_tuser lte_tlast gsm_tdata[*] gsm_tvalid gsm_tid[*]
   gsm_tdest[*]} [lmap chain $core_chains { string cat "scan_out\[" $chain "\]" }]]]
@@ -40,12 +40,9 @@ foreach {reference inputs outputs} [list $core $core_inputs $core_outputs $apb $
   set_output_delay {*}$reference -min 0.0 $outputs
 }
 
-# The core reset port also feeds the core reset's synchronizers in the pclk
-# and tck domains (u_apb_slave.u_core_sync, u_tap_user_register.u_core_sync). Those are
-# crossings between asynchronous clocks, whose 8.5 ns bound counts from the
-# port's clock edge, so with the 20 ns input delay the bound can never be met
-# (-20.88 ns in the first routed top). In shift the synchronizers' D inputs
-# are not selected (scan_en holds every scan flop on its scan input), so
-# these two paths between clocks are false here; rst_n stays timed against
-# clk into the registers that it reaches through the bypass.
-set_false_path -from [get_ports rst_n] -to [get_clocks {pclk tck}]
+# rst_n also feeds the core reset's synchronizers in the pclk and tck domains,
+# and a clk-referenced input delay of 20 ns cannot meet their 8.5 ns crossing
+# bound (-20.88 ns). It is bounded like an asynchronous port instead, as in
+# func.
+set_max_delay 8.5 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
