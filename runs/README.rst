@@ -111,5 +111,5 @@ corner. Overflow and DRC are given once routing exists.
      - -427.9
      - -0.246
      - 0
-     - see top_route.rst
+     - not finished at landing (80 minutes into the deck)
      - top_route.rst

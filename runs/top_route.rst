@@ -67,11 +67,18 @@ is judged against a tree balanced to the earlier views.
     PASS  macros, crossings, structure, equiv, bench, placement, antenna, grid,
           parasitics, corners, exceptions, sdc, routing, coverage
 
-The shift exception was the wrong cure: sign-off wants every crossing bounded,
-so the two paths need a ``set_max_delay`` that counts the port's 20 ns input
-delay instead of a false path.
+The shift exception was the wrong cure: sign-off wants every crossing
+bounded, and a bound that counts the port's 20 ns input delay (28.5 ns)
+breaks the 8.5 ns limit on ``set_max_delay``. After this run ``rst_n`` was
+given no input delay in ``shift`` and the same 8.5 ns bound as in ``func``;
+``signoff run --early`` on the top's netlist passes ``sdc``,
+``constrained`` and ``exceptions`` with it.
 
-RESULTS_OF_DECKS
+LVS passed at the top level (10 of 11 items) but does not accept the
+partition, whose own run failed DRC on one marker. The DRC deck had run for
+80 minutes on the flattened top when this landing was made (its extra rules
+in six pieces, four at a time), so the run has no DRC count and no verdict
+line, and ``levels``, ``goals`` and ``record`` had not been judged.
 
 Earlier runs
 ------------
