@@ -23,7 +23,8 @@ else
   TOP_RTL ?= $(wildcard $(FLOW_ROOT)/rtl/*.sv)
 endif
 
-COMMON_TCL := $(wildcard $(FLOW_ROOT)/flow/common/*.tcl)
+# Scripts of the early stages; the ECO and view scripts have stages of their own
+COMMON_TCL := $(filter-out %/eco.tcl,$(wildcard $(FLOW_ROOT)/flow/common/*.tcl))
 ANTENNA_DIR := $(FLOW_BUILD)/rxfe_antenna
 ANTENNA_RESULTS := $(ANTENNA_DIR)/results/ihp-sg13g2/rxfe_antenna/base
 ANTENNA_FLOW := $(FLOW_ROOT)/flow/rxfe_antenna
@@ -32,6 +33,9 @@ TOP_DIR := $(FLOW_BUILD)/rxfe_top
 TOP_RESULTS := $(TOP_DIR)/results/ihp-sg13g2/rxfe_top/base
 TOP_FLOW := $(FLOW_ROOT)/flow/rxfe_top
 TOP_SDC := $(wildcard $(FLOW_ROOT)/constraints/rxfe_top_*.sdc)
+# The flow itself times func (SDC_FILE) and what it sources; the shift and
+# mbist constraints are read by the sign-off and the placement checks only
+TOP_FLOW_SDC := $(filter-out %_shift.sdc %_mbist.sdc,$(TOP_SDC))
 
 # One ORFS make per block. It must run from the repository root, where the
 # SDC files find the pieces that they source.
@@ -41,7 +45,7 @@ orfs = env RXFE_RTL_FILES="$(2)" $(MAKE) --no-print-directory \
 timed = /usr/bin/time -f "$(1) %e s" -a -o $(FLOW_BUILD)/$(2)/times.txt
 
 .PHONY: synth-antenna floorplan-antenna place-antenna timing-antenna check-floorplan \
-        check-floorplan-bad cts-antenna route-antenna eco-antenna final-antenna abstract-antenna synth-top timing-top floorplan-top place-top cts-top route-top final-top abstract-top flow-clean
+        check-floorplan-bad cts-antenna route-antenna eco-antenna final-antenna abstract-antenna synth-top timing-top floorplan-top place-top cts-top route-top eco-top final-top abstract-top flow-clean
 
 # Antenna partition
 synth-antenna: $(ANTENNA_DIR)/synth.done
@@ -109,18 +113,25 @@ $(ANTENNA_DIR)/route.done: $(ANTENNA_DIR)/cts.done $(ANTENNA_FLOW)/route.tcl
 	cp $(ANTENNA_RESULTS)/5_route.sdc $(ANTENNA_RESULTS)/5_route_routed.sdc
 	touch $@
 
-# ECO on the routed partition, run by hand and not yet part of the chain: it
-# repairs slew, setup and hold on extracted parasitics, routes the touched
-# nets again and writes 5_route.odb, so the final stage has to run again.
-eco-antenna: $(ANTENNA_DIR)/route.done $(ANTENNA_FLOW)/eco.tcl
-	$(call timed,eco,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) run \
-	  RUN_SCRIPT=$(ANTENNA_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
-	rm -f $(ANTENNA_DIR)/final.done
+# ECO on the routed partition, on extracted parasitics: clock drivers left
+# far from their sinks move to them, repair of slew, capacitance, setup and
+# hold, only new and moved cells legalized, the touched nets routed again,
+# antenna rounds and fill. It writes 5_route.odb for the final stage.
+# _079387_ is routed again because its stacked Via1 and Via2 at a cell pin
+# left a Metal2 notch that the kit's deck reads as M2.b and the router's own
+# check does not.
+ECO_ANTENNA = RXFE_ECO_CLOCK_SLEW=0.15 RXFE_ECO_DRIVE_SLEW=0.5 RXFE_ECO_REROUTE_NETS=_079387_ MAX_REPAIR_ANTENNAS_ITER_DRT=3
+eco-antenna: $(ANTENNA_DIR)/eco.done
+
+$(ANTENNA_DIR)/eco.done: $(ANTENNA_DIR)/route.done $(FLOW_ROOT)/flow/common/eco.tcl
+	$(call timed,eco,rxfe_antenna) env $(ECO_ANTENNA) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	touch $@
 
 # Metal fill, extraction and the final database, netlist, SPEF and GDS
 final-antenna: $(ANTENNA_DIR)/final.done
 
-$(ANTENNA_DIR)/final.done: $(ANTENNA_DIR)/route.done
+$(ANTENNA_DIR)/final.done: $(ANTENNA_DIR)/eco.done
 	$(call timed,final,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-finish
 	$(call timed,gds,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-gds
 	touch $@
@@ -162,7 +173,10 @@ synth-top: $(TOP_DIR)/synth.done
 timing-top: $(TOP_DIR)/timing.txt
 floorplan-top: $(TOP_DIR)/floorplan.done
 
-$(TOP_DIR)/synth.done: $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth.tcl $(TOP_SDC) $(ANTENNA_DIR)/abstract.done
+# The partition's abstract has to exist for the top's floorplan, but a newer
+# one with the same pins does not restart the top: the ECO stage moves the
+# top's instances onto it, and stops if its pins or obstructions differ.
+$(TOP_DIR)/synth.done: $(TOP_RTL) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth.tcl $(TOP_FLOW_SDC) | $(ANTENNA_DIR)/abstract.done
 	mkdir -p $(TOP_DIR)
 	$(call orfs,rxfe_top,$(TOP_RTL)) clean_synth
 	$(call timed,synth,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-yosys-canonicalize do-yosys do-1_synth
@@ -216,14 +230,29 @@ $(TOP_DIR)/route.done: $(TOP_DIR)/cts.done $(addprefix $(TOP_FLOW)/,route.tcl an
 	$(call timed,global_route,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-5_1_grt $(GRT_REPAIR_TOP)
 	$(call timed,detail_route,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route_routed.odb
+	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_route_routed.sdc
+	touch $@
+
+# The top's ECO times the partitions on their final views, so it follows the
+# partition's final stage. A partition routed again after the top keeps its
+# pins, and the top's instances move onto its current abstract first
+# (5_4_view.odb); then the same ECO as the partition's, with one antenna
+# round: each round reruns the router's first passes over the whole top.
+ECO_TOP = RXFE_ECO_INPUT=5_4_view RXFE_ECO_CLOCK_SLEW=0.15 RXFE_ECO_DRIVE_SLEW=0.5 RXFE_ECO_SLEW_MARGIN=40 MAX_REPAIR_ANTENNAS_ITER_DRT=1
+eco-top: $(TOP_DIR)/eco.done
+
+$(TOP_DIR)/eco.done: $(TOP_DIR)/route.done $(ANTENNA_DIR)/final.done $(ANTENNA_DIR)/abstract.done \
+    $(TOP_FLOW)/partition_view.tcl $(FLOW_ROOT)/flow/common/eco.tcl
+	env RXFE_PARTITION_LEF=$(ANTENNA_RESULTS)/rxfe_antenna.lef $(call orfs,rxfe_top,$(TOP_RTL)) run \
+	  RUN_SCRIPT=$(TOP_FLOW)/partition_view.tcl RUN_LOG_NAME_STEM=5_4_partition_view
+	$(call timed,eco,rxfe_top) env $(ECO_TOP) $(call orfs,rxfe_top,$(TOP_RTL)) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	touch $@
 
 # The top's GDS takes in the partition's, so it follows the partition's final
-# stage too. A partition routed again after the top keeps its pins, and the
-# top's instances move onto its current abstract first.
-$(TOP_DIR)/final.done: $(TOP_DIR)/route.done $(ANTENNA_DIR)/final.done $(TOP_FLOW)/partition_view.tcl
-	env RXFE_PARTITION_LEF=$(ANTENNA_RESULTS)/rxfe_antenna.lef $(call orfs,rxfe_top,$(TOP_RTL)) run \
-	  RUN_SCRIPT=$(TOP_FLOW)/partition_view.tcl RUN_LOG_NAME_STEM=5_4_partition_view
+# stage too.
+$(TOP_DIR)/final.done: $(TOP_DIR)/eco.done $(ANTENNA_DIR)/final.done
 	$(call timed,final,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-finish
 	$(call timed,gds,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-gds
 	touch $@

@@ -80,6 +80,30 @@ partition, whose own run failed DRC on one marker. The DRC deck had run for
 in six pieces, four at a time), so the run has no DRC count and no verdict
 line, and ``levels``, ``goals`` and ``record`` had not been judged.
 
+DRC of the third run's layout (``top-drc-a``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rxfe_top.toml --only drc`` (-j 4) on 2026-12-23 read
+the same GDS with the kit's main rules only (``decks.extra_rules = false``,
+which the command allows over 10,000 cells and prints on every run). The
+front-end and back-end pieces took 72 minutes each, the whole check 5,030 s:
+
+::
+
+    OPEN  drc          3 of 5 items passed, 5030 s
+      fail rule/M2.b: 4 at (1025.76, 579.71), (2795.60, 579.71), (4565.44, 579.71) and 1 more
+      fail rule/metal1_pin_Offgrid: 12288 at (6162.01, 1003.32) ... and 12285 more
+      note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
+      note: density was not checked
+
+Every marker lies inside a partition. The M2.b markers (and one M1.a at
+1025.86, 579.69) are the partition's own Metal2 notch at (965.76, 320.63),
+once in each of ``u_ant0`` to ``u_ant3``. The off-grid markers are Metal1 pin
+boxes of the kit's SRAM layout (cell ``RM_IHPSG13_1P_BLDRV``, a box starting
+at x = 0.001 um), read here because the partition, which holds the SRAMs, is
+not yet accepted as a black box; the partition's own run, where the SRAMs
+are the kit's black boxes, has none. The top's own layout has no marker.
+
 Earlier runs
 ------------
 

@@ -2,6 +2,10 @@
 include = "signoff/rxfe_top.limits.toml"
 design = "designs/rxfe_top.json"
 
+# The flattened top (four partitions and their SRAMs on 10.9 mm2) takes its
+# DRC deck over an hour: every tool gets three times its time-out
+patience = 3
+
 [files]
 synth = "build/flow/rxfe_top/results/ihp-sg13g2/rxfe_top/base/1_2_yosys.v"
 odb = "build/flow/rxfe_top/results/ihp-sg13g2/rxfe_top/base/6_final.odb"
@@ -33,6 +37,12 @@ name = "rxfe_antenna"
 lef = "build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/rxfe_antenna.lef"
 gds = "build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/6_final.gds"
 lib = { slow = "build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/rxfe_antenna_slow.lib", typical = "build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/rxfe_antenna_typ.lib", fast = "build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/rxfe_antenna_fast.lib" }
+
+# The kit's main rules only, as at a release of over 10,000 cells: the extra
+# rules ran for over 50 minutes on the flattened top without finishing. The
+# partition's own runs keep them, so they are judged on all of its layout.
+[decks]
+extra_rules = false
 
 # Scan
 [[inserted]]

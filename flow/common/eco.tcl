@@ -1,7 +1,23 @@
-# ECO on the routed partition: repair on extracted parasitics, route again
+# ECO on a routed block: repair on extracted parasitics, route again
+#
+# Reads RXFE_ECO_INPUT (a database in the results, 5_route_routed by
+# default), writes 5_route.odb for the final stage. Optional settings:
+#   RXFE_ECO_CLOCK_SLEW    clock sink slew (ns, worst corner) above which a
+#                          clock net's driver moves to its sinks' centre
+#   RXFE_ECO_DRIVE_SLEW    driver slew (ns, worst corner) above which a net
+#                          on a path with less than RXFE_ECO_DRIVE_SLACK (ns)
+#                          of setup slack, or any net above
+#                          RXFE_ECO_DRIVE_ANY (ns), gets a buffer at its driver
+#   RXFE_ECO_REROUTE_NETS  nets whose wires are routed again in any case
+#   RXFE_ECO_SLEW_MARGIN, RXFE_ECO_CAP_MARGIN  repair margins (%)
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_routed.odb 5_route_routed.sdc
+set eco_input [expr {[info exists ::env(RXFE_ECO_INPUT)] ? $::env(RXFE_ECO_INPUT) : "5_route_routed"}]
+load_design $eco_input.odb 5_route_routed.sdc
+proc eco_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -76,6 +92,88 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [lsort -integer [lmap iterm [$net getITerms] { $iterm getId }]]
 }
 
+# Clock nets whose sinks see a slow edge: a leaf driver that legalization or
+# the tree builder left far from its sinks drives a long wire (on the
+# partition, round an SRAM). The driver moves to the centre of its sinks, so
+# that the wire moves to its input net, which drives buffers only.
+set clock_slew [eco_setting RXFE_ECO_CLOCK_SLEW 0]
+set moved_drivers 0
+if {$clock_slew > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set worst 0
+    set xs {}
+    set ys {}
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      if {![$iterm isInputSignal]} continue
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} { set worst $slew }
+      # A flop counts at its centre, a macro (a partition, an SRAM) at its pin
+      set box [[$iterm getInst] getBBox]
+      if {[[[$iterm getInst] getMaster] isBlock]} { set box [$iterm getBBox] }
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {$worst <= $clock_slew || $driver eq "NULL" || [llength $xs] == 0} continue
+    if {![[$driver getMaster] isCoreAutoPlaceable] || [$driver getPlacementStatus] ne "LOCKED"} continue
+    set cx [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+    set cy [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    set master [$driver getMaster]
+    set old [$driver getLocation]
+    $driver setPlacementStatus PLACED
+    $driver setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
+    incr moved_drivers
+    utl::info FLW 974 [format "clock driver %s from (%.2f, %.2f) to its sinks' centre (%.2f, %.2f), sink slew %.3f ns" \
+      [$driver getName] [expr {[lindex $old 0] / 1000.0}] [expr {[lindex $old 1] / 1000.0}] \
+      [expr {$cx / 1000.0}] [expr {$cy / 1000.0}] $worst]
+  }
+}
+utl::info FLW 975 "$moved_drivers clock drivers moved to their sinks"
+
+# Weak drivers on long routed nets: where routing took a net round a macro,
+# the extracted load is several times the placement estimate, which the
+# repair below works with once a net changes, so it neither sizes nor buffers
+# such a driver (an xnor2_1 drove 283 fF at 3.6 ns). A buffer goes next to
+# the driver's pin and takes over all its loads.
+set drive_slew [eco_setting RXFE_ECO_DRIVE_SLEW 0]
+set drive_slack [eco_setting RXFE_ECO_DRIVE_SLACK 0.3]
+set drive_any [eco_setting RXFE_ECO_DRIVE_ANY 1.8]
+set weak {}
+if {$drive_slew > 0} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set pin [get_pins -quiet [$iterm getName]]
+      if {$pin eq ""} continue
+      set slew [get_property $pin slew_max]
+      set slack [get_property $pin slack_max]
+      if {($slew > $drive_slew && $slack < $drive_slack) || $slew > $drive_any} {
+        lappend weak [list [$net getName] [$iterm getBBox] $slew $slack]
+      }
+    }
+  }
+}
+set index 0
+foreach entry $weak {
+  lassign $entry name box slew slack
+  set cell [expr {$slew > 1.5 ? "sg13g2_buf_8" : "sg13g2_buf_4"}]
+  set x [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  insert_buffer -buffer_cell $cell -net [get_nets $name] -location [list $x $y] \
+    -buffer_name eco_drive_$index -net_name eco_drive_net_$index
+  utl::info FLW 977 [format "%s after the driver of %s (slew %.3f ns, slack %.3f ns)" $cell $name $slew $slack]
+  incr index
+}
+utl::info FLW 978 "$index weak drivers buffered"
+
 # Repair
 # Nets that the repair changes get placement parasitics, and the others keep
 # the extracted ones. The sources from routing want a global route of every
@@ -83,7 +181,8 @@ foreach net [$block getNets] {
 est::set_parasitics_src placement
 log_cmd global_route -start_incremental
 # Margins as at global routing (flow.mk)
-log_cmd repair_design -slew_margin 20 -cap_margin 20 -verbose
+log_cmd repair_design -slew_margin [eco_setting RXFE_ECO_SLEW_MARGIN 20] \
+  -cap_margin [eco_setting RXFE_ECO_CAP_MARGIN 20] -verbose
 log_cmd repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
@@ -121,6 +220,13 @@ foreach net [$block getNets] {
   if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
     dict set touched $name $net
   }
+}
+
+# Nets named for a reason of their own (flow.mk)
+foreach name [eco_setting RXFE_ECO_REROUTE_NETS {}] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { utl::error FLW 976 "RXFE_ECO_REROUTE_NETS: no net $name" }
+  dict set touched $name $net
 }
 
 # Destroy their wires
@@ -173,8 +279,36 @@ while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
   incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
+# Nets left without wires are named, marked for global routing (one pin
+# taken off and put back) and routed once more; if any is still open, the
+# database is kept as 5_5_eco_unrouted.odb and the stage stops.
+proc unrouted_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    lappend nets $net
+  }
+  return $nets
+}
 if {![design_is_routed]} {
-  error "Design has unrouted nets."
+  set open_nets [unrouted_nets $block]
+  utl::warn FLW 979 "[llength $open_nets] nets without wires:\
+    [lmap net [lrange $open_nets 0 19] { $net getName }]"
+  log_cmd global_route -start_incremental
+  foreach net $open_nets {
+    set iterm [lindex [$net getITerms] 0]
+    if {$iterm ne ""} {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  log_cmd global_route -end_incremental
+  log_cmd detailed_route {*}$route_args
+  if {![design_is_routed -verbose]} {
+    orfs_write_db $::env(RESULTS_DIR)/5_5_eco_unrouted.odb
+    error "Design has unrouted nets."
+  }
 }
 
 # Fill cells and checks
