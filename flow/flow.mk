@@ -114,24 +114,25 @@ $(ANTENNA_DIR)/route.done: $(ANTENNA_DIR)/cts.done $(ANTENNA_FLOW)/route.tcl
 	touch $@
 
 # ECO on the routed partition, on extracted parasitics: clock drivers left
-# far from their sinks move to them, repair of slew, capacitance, setup and
-# hold, only new and moved cells legalized, the touched nets routed again,
-# antenna rounds and fill. It writes 5_route.odb for the final stage.
+# far from their sinks move to them, weak drivers on long routed nets get a
+# buffer, repair of slew, capacitance, setup and hold, only new and moved
+# cells legalized, the touched nets routed again, antenna rounds and fill.
+# It writes 5_route.odb, so the final stage runs again after it. It is run
+# by hand and is not yet part of the chain (flow/README.rst).
 # _079387_ is routed again because its stacked Via1 and Via2 at a cell pin
 # left a Metal2 notch that the kit's deck reads as M2.b and the router's own
 # check does not.
 ECO_ANTENNA = RXFE_ECO_CLOCK_SLEW=0.15 RXFE_ECO_DRIVE_SLEW=0.5 RXFE_ECO_REROUTE_NETS=_079387_ MAX_REPAIR_ANTENNAS_ITER_DRT=3
-eco-antenna: $(ANTENNA_DIR)/eco.done
-
-$(ANTENNA_DIR)/eco.done: $(ANTENNA_DIR)/route.done $(FLOW_ROOT)/flow/common/eco.tcl
+eco-antenna: $(ANTENNA_DIR)/route.done $(FLOW_ROOT)/flow/common/eco.tcl
+	rm -f $(ANTENNA_RESULTS)/5_5_eco_unrouted.odb
 	$(call timed,eco,rxfe_antenna) env $(ECO_ANTENNA) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
-	touch $@
+	rm -f $(ANTENNA_DIR)/final.done
 
 # Metal fill, extraction and the final database, netlist, SPEF and GDS
 final-antenna: $(ANTENNA_DIR)/final.done
 
-$(ANTENNA_DIR)/final.done: $(ANTENNA_DIR)/eco.done
+$(ANTENNA_DIR)/final.done: $(ANTENNA_DIR)/route.done
 	$(call timed,final,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-finish
 	$(call timed,gds,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-gds
 	touch $@
@@ -234,25 +235,26 @@ $(TOP_DIR)/route.done: $(TOP_DIR)/cts.done $(addprefix $(TOP_FLOW)/,route.tcl an
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_route_routed.sdc
 	touch $@
 
-# The top's ECO times the partitions on their final views, so it follows the
-# partition's final stage. A partition routed again after the top keeps its
-# pins, and the top's instances move onto its current abstract first
-# (5_4_view.odb); then the same ECO as the partition's, with one antenna
-# round: each round reruns the router's first passes over the whole top.
+# ECO on the routed top, run by hand like the partition's: the partitions
+# move onto the partition's current abstract (5_4_view.odb), then the same
+# ECO, with one antenna round, because each round reruns the router's first
+# passes over the whole top. The final stage runs again after it.
 ECO_TOP = RXFE_ECO_INPUT=5_4_view RXFE_ECO_CLOCK_SLEW=0.15 RXFE_ECO_DRIVE_SLEW=0.5 RXFE_ECO_SLEW_MARGIN=40 MAX_REPAIR_ANTENNAS_ITER_DRT=1
-eco-top: $(TOP_DIR)/eco.done
-
-$(TOP_DIR)/eco.done: $(TOP_DIR)/route.done $(ANTENNA_DIR)/final.done $(ANTENNA_DIR)/abstract.done \
+eco-top: $(TOP_DIR)/route.done $(ANTENNA_DIR)/final.done $(ANTENNA_DIR)/abstract.done \
     $(TOP_FLOW)/partition_view.tcl $(FLOW_ROOT)/flow/common/eco.tcl
-	env RXFE_PARTITION_LEF=$(ANTENNA_RESULTS)/rxfe_antenna.lef $(call orfs,rxfe_top,$(TOP_RTL)) run \
-	  RUN_SCRIPT=$(TOP_FLOW)/partition_view.tcl RUN_LOG_NAME_STEM=5_4_partition_view
+	env RXFE_PARTITION_LEF=$(ANTENNA_RESULTS)/rxfe_antenna.lef RXFE_VIEW_IN=5_route_routed RXFE_VIEW_OUT=5_4_view \
+	  $(call orfs,rxfe_top,$(TOP_RTL)) run RUN_SCRIPT=$(TOP_FLOW)/partition_view.tcl RUN_LOG_NAME_STEM=5_4_partition_view
+	rm -f $(TOP_RESULTS)/5_5_eco_unrouted.odb
 	$(call timed,eco,rxfe_top) env $(ECO_TOP) $(call orfs,rxfe_top,$(TOP_RTL)) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
-	touch $@
+	rm -f $(TOP_DIR)/final.done
 
 # The top's GDS takes in the partition's, so it follows the partition's final
-# stage too.
-$(TOP_DIR)/final.done: $(TOP_DIR)/eco.done $(ANTENNA_DIR)/final.done
+# stage too. A partition routed again after the top keeps its pins, and the
+# top's instances move onto its current abstract first.
+$(TOP_DIR)/final.done: $(TOP_DIR)/route.done $(ANTENNA_DIR)/final.done $(TOP_FLOW)/partition_view.tcl
+	env RXFE_PARTITION_LEF=$(ANTENNA_RESULTS)/rxfe_antenna.lef $(call orfs,rxfe_top,$(TOP_RTL)) run \
+	  RUN_SCRIPT=$(TOP_FLOW)/partition_view.tcl RUN_LOG_NAME_STEM=5_4_partition_view
 	$(call timed,final,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-finish
 	$(call timed,gds,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-gds
 	touch $@

@@ -92,6 +92,15 @@ foreach net [$block getNets] {
   dict set pins_before [$net getName] [lsort -integer [lmap iterm [$net getITerms] { $iterm getId }]]
 }
 
+# Incremental global route
+# Nets that the edits below change get placement parasitics, and the others
+# keep the extracted ones. The sources from routing want a global route of
+# every net, which this session lacks (RSZ-0074). The incremental route
+# starts ahead of every edit, because a net made before it gets no guides
+# and stays open (eight buffer inputs did).
+est::set_parasitics_src placement
+log_cmd global_route -start_incremental
+
 # Clock nets whose sinks see a slow edge: a leaf driver that legalization or
 # the tree builder left far from its sinks drives a long wire (on the
 # partition, round an SRAM). The driver moves to the centre of its sinks, so
@@ -175,11 +184,6 @@ foreach entry $weak {
 utl::info FLW 978 "$index weak drivers buffered"
 
 # Repair
-# Nets that the repair changes get placement parasitics, and the others keep
-# the extracted ones. The sources from routing want a global route of every
-# net, which this session lacks (RSZ-0074).
-est::set_parasitics_src placement
-log_cmd global_route -start_incremental
 # Margins as at global routing (flow.mk)
 log_cmd repair_design -slew_margin [eco_setting RXFE_ECO_SLEW_MARGIN 20] \
   -cap_margin [eco_setting RXFE_ECO_CAP_MARGIN 20] -verbose
@@ -279,36 +283,11 @@ while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
   incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
-# Nets left without wires are named, marked for global routing (one pin
-# taken off and put back) and routed once more; if any is still open, the
-# database is kept as 5_5_eco_unrouted.odb and the stage stops.
-proc unrouted_nets {block} {
-  set nets {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    lappend nets $net
-  }
-  return $nets
-}
-if {![design_is_routed]} {
-  set open_nets [unrouted_nets $block]
-  utl::warn FLW 979 "[llength $open_nets] nets without wires:\
-    [lmap net [lrange $open_nets 0 19] { $net getName }]"
-  log_cmd global_route -start_incremental
-  foreach net $open_nets {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
-  }
-  log_cmd global_route -end_incremental
-  log_cmd detailed_route {*}$route_args
-  if {![design_is_routed -verbose]} {
-    orfs_write_db $::env(RESULTS_DIR)/5_5_eco_unrouted.odb
-    error "Design has unrouted nets."
-  }
+# Open nets
+# The database is kept for a look at them, and the stage stops.
+if {![design_is_routed -verbose]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_5_eco_unrouted.odb
+  error "Design has unrouted nets."
 }
 
 # Fill cells and checks

@@ -6,7 +6,9 @@
 # its obstructions lie inside the old ones, so the top's wiring stays legal.
 
 set db [ord::get_db]
-read_db $::env(RESULTS_DIR)/5_route_routed.odb
+set view_in [expr {[info exists ::env(RXFE_VIEW_IN)] ? $::env(RXFE_VIEW_IN) : "5_route"}]
+set view_out [expr {[info exists ::env(RXFE_VIEW_OUT)] ? $::env(RXFE_VIEW_OUT) : "5_route"}]
+read_db $::env(RESULTS_DIR)/$view_in.odb
 set old [$db findMaster rxfe_antenna]
 set lef $::env(RXFE_PARTITION_LEF)
 
@@ -68,4 +70,4 @@ foreach inst [[ord::get_db_block] getInsts] {
 odb::dbLib_destroy [$old getLib]
 utl::info FLW 952 "$moved partitions on the current abstract"
 
-write_db $::env(RESULTS_DIR)/5_4_view.odb
+write_db $::env(RESULTS_DIR)/$view_out.odb
