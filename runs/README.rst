@@ -113,3 +113,27 @@ corner. Overflow and DRC are given once routing exists.
      - 0
      - not finished at landing (80 minutes into the deck)
      - top_route.rst
+   * - top, third run, whole sign-off run again (present shift constraints, the kit's main DRC rules)
+     - GDS, whole sign-off run (SIGNOFF OPEN)
+     - -1.699
+     - -427.9
+     - -0.246
+     - 0
+     - 12,292 main-rule markers, all inside the partitions (4 M2.b, 12,288 off-grid SRAM pin boxes); top's own layout 0
+     - 392,602 (own cells); top_route.rst
+   * - partition ECO on the second routed run (two attempts)
+     - routed again, stopped before fill
+     - -1.796 (extracted, before)
+     - -3.5
+     - -0.109 (before)
+     - 0
+     - 8 nets left open; no database for the final stage
+     - partition_route.rst
+   * - partition placement with fences
+     - detailed placement, global route
+     - -1.131 (register paths, global-route RC)
+     - not judged
+     - -0.293
+     - 0
+     - not routed
+     - partition_fences.rst

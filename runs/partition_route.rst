@@ -1,6 +1,63 @@
 Partition to GDS
 ================
 
+ECO on the second routed run
+----------------------------
+
+Run: ``make eco-antenna`` (``flow/common/eco.tcl``) on 2026-12-23 on the
+second run's routed database, 8 threads, twice with the same script. The
+landed layout is still the second run's; neither attempt wrote a database
+for the final stage.
+
+The script gained three steps against the one tried on the first run. Clock
+drivers whose sinks see over 0.15 ns move to the centre of their sinks: the
+tree builder had put leaf buffers over the even 64x64, and legalization
+left them at the edge of its halo (y 691.7 to 695.5 or 786.2 um), up to
+180 um from their flops. A driver with over 0.5 ns of slew on a path with
+less than 0.3 ns of slack, or over 1.8 ns anywhere, gets a buffer next to its
+pin, because the repair sees a changed net only through its placement
+estimate and had left the worst one alone:
+
+::
+
+     1    0.283    3.605    2.696   11.387 ^ _101295_/Y (sg13g2_xnor2_1)
+                   3.615    0.168   11.555 ^ u_cic.g_pipe[3].data[25]$_DFF_PN0_/D
+                                    -1.796   slack (VIOLATED)
+
+``_079387_`` is routed again for the M2.b marker: its Via1 and Via2 at one
+pin are stacked 20 nm apart, which leaves a Metal2 step that the deck reads
+as a notch and the router does not.
+
+==============================  ====================================
+Step                            Result
+==============================  ====================================
+extracted, before               setup -1.796 ns (slow), hold -0.109 ns
+                                (fast, 34 endpoints), 17 slew pins
+clock drivers moved             23 (15 of the CIC and filterbank gated
+                                clocks, 6 of the register tree, 2 GSM
+                                output clock gates)
+weak drivers buffered           39 (``_101295_`` among them)
+repair                          15 buffers for slew, 8 for setup,
+                                4 for hold; 541 nets routed again
+detailed routing                1,601 s, then antenna rounds of
+                                1,384 s (10 violations) and 607 s (1)
+result                          stopped: 8 nets without wires
+==============================  ====================================
+
+The eight open nets were the inputs of eight of the new buffers (driver to
+buffer). The buffers went in before the incremental global route began, so
+those nets never got guides, and the router left them open; the other 31
+were changed again by the repair and were routed. A second session on the
+saved database could not route them either. The incremental route now
+starts ahead of every edit. That version was started at landing and has not
+finished, so the ECO's effect on sign-off is not known yet.
+
+The repair's figures in the log (-0.730 ns after setup repair) are not the
+routed result: after ``insert_buffer`` the driver's side kept the old net's
+extracted load (283 fF), so the repair still saw the slow edge before the
+new buffer. With the estimates switched on ahead of the edits, that net is
+estimated again.
+
 Second routed run
 -----------------
 
@@ -77,7 +134,7 @@ open in ``signoff/pending``. Its figures are in ``runs/signoff.csv``.
 ECO script
 ~~~~~~~~~~
 
-``flow/rxfe_antenna/eco.tcl`` (``make eco-antenna``) repairs slew, setup
+The first version of the ECO script (``make eco-antenna``) repaired slew, setup
 and hold on extracted parasitics, legalizes only new and resized cells,
 and routes the touched nets again. It was run once, on the first run's
 routed database with 3 threads, and is not part of the landed build:

@@ -96,13 +96,49 @@ front-end and back-end pieces took 72 minutes each, the whole check 5,030 s:
       note: the kit's extra rules were not run: decks.extra_rules is false in a design of over 10,000 cells
       note: density was not checked
 
-Every marker lies inside a partition. The M2.b markers (and one M1.a at
-1025.86, 579.69) are the partition's own Metal2 notch at (965.76, 320.63),
+Every marker lies inside a partition. The M2.b markers are the partition's
+own Metal2 notch at (965.76, 320.63),
 once in each of ``u_ant0`` to ``u_ant3``. The off-grid markers are Metal1 pin
 boxes of the kit's SRAM layout (cell ``RM_IHPSG13_1P_BLDRV``, a box starting
 at x = 0.001 um), read here because the partition, which holds the SRAMs, is
 not yet accepted as a black box; the partition's own run, where the SRAMs
 are the kit's black boxes, has none. The top's own layout has no marker.
+
+Whole run with the present constraints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole ``signoff run signoff/rxfe_top.toml --record`` (-j 6) ran again on
+the same database with the present ``shift`` constraints, the kit's main DRC
+rules and ``patience = 3``. It took 84 minutes, most of them in the DRC
+deck, and ended ``SIGNOFF OPEN``: 24 checks passed, and drc, lvs, slack,
+clocks, electrical and levels are open in ``signoff/pending``. Its figures
+are the top's rows in ``runs/signoff.csv``.
+
+::
+
+    PASS  constrained  26 of 26 items passed
+    PASS  ir           2 of 2 items passed (0.954% VDD, 0.874% VSS)
+    PASS  gatesim      24 of 24 items passed
+    OPEN  slack        42 of 63 items passed
+      fail setup/func/slow_1p08V_125C: -1.6992 ns, energy_select[3] to
+        g_accumulator[0].entry_sum[23]; 754 of 6146 endpoints miss
+      fail hold/func/slow_1p08V_125C: -0.59557 ns, u_ant1/grid_out_valid to
+        u_lte_interleave.near_valid[1]; 280 of 6092 endpoints miss
+      fail removal/shift/fast_1p32V_m40C: -0.016316 ns, trst_n to
+        u_tap_reset_sync.stage2/RESET_B; 2 of 115 endpoints miss
+    OPEN  drc          3 of 5 items passed, 4612 s (the counts above)
+    OPEN  lvs          10 of 11 items passed
+      error inside/rxfe_antenna: nothing shows that this macro is clean
+    OPEN  levels       build/signoff/rxfe_antenna/report.json says FAIL
+    SIGNOFF OPEN rxfe_top (not signed off): 24 passed; open: drc, lvs, slack,
+      clocks, electrical, levels
+
+``constrained`` passes with ``rst_n`` bounded in ``shift`` like an
+asynchronous port, and the ``shift`` removal miss on ``rst_n`` (-0.583 ns)
+is gone. The worst setup path loses 1.87 ns in one ``sg13g2_a21oi_1``
+driving 187 fF at 2.39 ns of slew, and its capture flop's gated clock
+arrives 0.94 ns before the launch flop's, so it is a repair and clock-gate
+balance problem more than logic depth. The top has no ECO yet.
 
 Earlier runs
 ------------
