@@ -536,8 +536,17 @@ def antenna_errors(seed):
     segment.add_iq(rng, 99, skip=1)
     segment.add_iq(rng, 1, close=2)
     segment.add_iq(rng, 1443, skip=1)
+
+    # after a reset, bursts at the closest spacing that is taken and at the stated minimum
+    burst = Segment(1)
+    burst.add_iq(rng, 192)
+    for spacing, count, gap in ((CLOSE_CARRIERS_PLUS_ONE, 3 * FRAME + 8, 76), (CLOSE_CARRIERS_PLUS_ONE, 60, 68),
+                                (7, 2 * FRAME + 8, 200)):
+        for _ in range(count):
+            burst.add_iq(rng, 1, close=spacing)
+        burst.add_iq(rng, gap)
     # ready phases as in backpressure, then the overrun samples
-    return [segment], [2000, 2300, 4000, 4500, 4600, 4700]
+    return [segment, burst], [2000, 2300, 4000, 4500, 4600, 4700]
 
 
 REENABLE_CARRIER = 1

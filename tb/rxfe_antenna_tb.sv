@@ -643,6 +643,17 @@ module rxfe_antenna_tb;
     clear_flags(3'b001);
     check_status_clean();
     check_final(0);
+
+    // Bursts CARRIERS + 1 cycles apart from phase 0 and from phase 20, then one 7 cycles apart. At the
+    // closest spacing the next frame's first CIC outputs come while the filterbank still reads the
+    // frame before.
+    core_reset(48);
+    wait_cycles(100);
+    configure(1);
+    start_traffic(1);
+    wait_segment(1, 20000);
+    check_status_clean();
+    check_final(1);
   endtask
 
   task automatic test_framing();
@@ -762,7 +773,7 @@ module rxfe_antenna_tb;
       "framing": test_framing();
       "bist": test_bist();
       "reenable": test_reenable();
-      "restart": restart_sweep();
+      "restart": restart_sweeps();
       default: report_error({"unknown test ", test_name});
     endcase
     finish_run();

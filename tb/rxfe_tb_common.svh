@@ -581,13 +581,25 @@ task automatic send_free_samples(input int upto);
   while (free_iq_left > 0) step_clk();
 endtask
 
-// phase 31 of a frame and phase 0 of the next, 7 cycles apart, the first after the delay
+// Phase 31 of a frame and phase 0 of the next, the first after the delay
+int stop_spacing = 7;
+
 task automatic send_stop_samples(input int delay);
-  free_iq_spacing = 7;
+  free_iq_spacing = stop_spacing;
   free_iq_due = cycle + delay;
   free_iq_left = 2;
   while (free_iq_left > 0) step_clk();
   free_iq_spacing = 0;
+endtask
+
+// The sweep runs with the stop samples at the stated minimum spacing and again at CARRIERS + 1
+// cycles, the closest that is taken. The closer pair leaves the drain after the stop the least time
+// to cover the last sample's delay-line write.
+task automatic restart_sweeps();
+  stop_spacing = 7;
+  restart_sweep();
+  stop_spacing = carriers + 1;
+  restart_sweep();
 endtask
 
 task automatic restart_sweep();
@@ -712,8 +724,8 @@ task automatic restart_sweep();
       end
     end
     if (restarted_compared == 0) report_error($sformatf("antenna %0d: no restarted carriers were compared", a));
-    if (a == 0) $display("restart sweep: %0d frames, %0d pairs compared, %0d after a restart", frame, compared,
-                         restarted_compared);
+    if (a == 0) $display("restart sweep, stop samples %0d cycles apart: %0d frames, %0d pairs compared, %0d after a restart",
+                         stop_spacing, frame, compared, restarted_compared);
   end
   gsm_recording = 0;
 endtask

@@ -1234,7 +1234,7 @@ module rxfe_top_tb;
     apb_check(PRB_ACTIVE_HI, 32'h0003_FFFF);
     check_status_clean();
     check_final(0);
-    restart_sweep();
+    restart_sweeps();
   endtask
 
   // Restart sweep hooks: a fresh core reset, and the enable of carrier 1 timed against the stop
