@@ -72,7 +72,7 @@ $(ANTENNA_DIR)/floorplan.done: $(ANTENNA_DIR)/synth.done $(COMMON_TCL) \
 # Global and legal placement, each checked for macros and supplies, then the
 # constraints of every mode against the placed partition
 $(ANTENNA_DIR)/place.done: $(ANTENNA_DIR)/floorplan.done $(COMMON_TCL) \
-    $(addprefix $(ANTENNA_FLOW)/,pins.tcl place.tcl place_check.tcl)
+    $(addprefix $(ANTENNA_FLOW)/,pins.tcl fences.tcl place.tcl place_check.tcl)
 	$(call timed,global_place,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) \
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call timed,detail_place,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) \
@@ -113,26 +113,31 @@ $(ANTENNA_DIR)/route.done: $(ANTENNA_DIR)/cts.done $(ANTENNA_FLOW)/route.tcl
 	cp $(ANTENNA_RESULTS)/5_route.sdc $(ANTENNA_RESULTS)/5_route_routed.sdc
 	touch $@
 
-# ECO on the routed partition, on extracted parasitics: clock drivers left
-# far from their sinks move to them, weak drivers on long routed nets get a
+# ECO on the routed partition, on extracted parasitics: a clock buffer over
+# the fanout limit gets a copy, weak drivers on long routed nets get a
 # buffer, repair of slew, capacitance, setup and hold, only new and moved
-# cells legalized, the touched nets routed again, antenna rounds and fill.
-# It writes 5_route.odb, so the final stage runs again after it. It is run
-# by hand and is not yet part of the chain (flow/README.rst).
-# _079387_ is routed again because its stacked Via1 and Via2 at a cell pin
-# left a Metal2 notch that the kit's deck reads as M2.b and the router's own
-# check does not.
-ECO_ANTENNA = RXFE_ECO_CLOCK_SLEW=0.15 RXFE_ECO_DRIVE_SLEW=0.5 RXFE_ECO_REROUTE_NETS=_079387_ MAX_REPAIR_ANTENNAS_ITER_DRT=3
-eco-antenna: $(ANTENNA_DIR)/route.done $(FLOW_ROOT)/flow/common/eco.tcl
+# cells legalized, the touched nets routed again, antenna rounds and fill
+# (flow/README.rst). It writes 5_route.odb for the final stage.
+# The nets that the routing stage left in violation are routed again, with
+# a Metal4 keep-out at the SRAM edge where those were. The capacitance
+# margin is 30%: with 20% the sign-off still found four SRAM data outputs at
+# up to 69.5 fF against their 64 fF, which the ECO's own count after routing
+# did not show.
+eco-antenna: $(ANTENNA_DIR)/eco.done
+
+ECO_ANTENNA = RXFE_ECO_CLOCK_FANOUT=8 RXFE_ECO_DRIVE_SLEW=0.5 RXFE_ECO_CAP_MARGIN=30 MAX_REPAIR_ANTENNAS_ITER_DRT=3 \
+  RXFE_ECO_REROUTE_DRC=$(ANTENNA_DIR)/reports/ihp-sg13g2/rxfe_antenna/base/5_route_drc.rpt \
+  RXFE_ECO_PRE_TCL=$(ANTENNA_FLOW)/sram_keepout.tcl
+$(ANTENNA_DIR)/eco.done: $(ANTENNA_DIR)/route.done $(FLOW_ROOT)/flow/common/eco.tcl $(ANTENNA_FLOW)/sram_keepout.tcl
 	rm -f $(ANTENNA_RESULTS)/5_5_eco_unrouted.odb
 	$(call timed,eco,rxfe_antenna) env $(ECO_ANTENNA) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
-	rm -f $(ANTENNA_DIR)/final.done
+	touch $@
 
 # Metal fill, extraction and the final database, netlist, SPEF and GDS
 final-antenna: $(ANTENNA_DIR)/final.done
 
-$(ANTENNA_DIR)/final.done: $(ANTENNA_DIR)/route.done
+$(ANTENNA_DIR)/final.done: $(ANTENNA_DIR)/eco.done
 	$(call timed,final,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-finish
 	$(call timed,gds,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-gds
 	touch $@
@@ -239,7 +244,8 @@ $(TOP_DIR)/route.done: $(TOP_DIR)/cts.done $(addprefix $(TOP_FLOW)/,route.tcl an
 # move onto the partition's current abstract (5_4_view.odb), then the same
 # ECO, with one antenna round, because each round reruns the router's first
 # passes over the whole top. The final stage runs again after it.
-ECO_TOP = RXFE_ECO_INPUT=5_4_view RXFE_ECO_CLOCK_SLEW=0.15 RXFE_ECO_DRIVE_SLEW=0.5 RXFE_ECO_SLEW_MARGIN=40 MAX_REPAIR_ANTENNAS_ITER_DRT=1
+ECO_TOP = RXFE_ECO_INPUT=5_4_view RXFE_ECO_CLOCK_SLEW=0.15 RXFE_ECO_DRIVE_SLEW=0.5 RXFE_ECO_SLEW_MARGIN=40 MAX_REPAIR_ANTENNAS_ITER_DRT=1 \
+  RXFE_ECO_REROUTE_DRC=$(TOP_DIR)/reports/ihp-sg13g2/rxfe_top/base/5_route_drc.rpt
 eco-top: $(TOP_DIR)/route.done $(ANTENNA_DIR)/final.done $(ANTENNA_DIR)/abstract.done \
     $(TOP_FLOW)/partition_view.tcl $(FLOW_ROOT)/flow/common/eco.tcl
 	env RXFE_PARTITION_LEF=$(ANTENNA_RESULTS)/rxfe_antenna.lef RXFE_VIEW_IN=5_route_routed RXFE_VIEW_OUT=5_4_view \

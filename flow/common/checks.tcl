@@ -21,9 +21,33 @@ proc check_constraints {sdc} {
   }
 
   # Inputs without an input delay are left out here: the resets at the top
-  # are bounded by set_max_delay instead.
-  if {![check_setup -verbose -no_clock -unconstrained_endpoints -multiple_clock -no_output_delay -loops -generated_clocks]} {
-    utl::error FLW 932 "$sdc: check_setup is not clean"
+  # are bounded by set_max_delay instead. check_setup calls an endpoint that
+  # only such a path reaches unconstrained (the partitions' rst_n in shift),
+  # so each endpoint that it names must have a finite slack to pass.
+  utl::teeStringBegin
+  set clean [check_setup -verbose -no_clock -unconstrained_endpoints -multiple_clock -no_output_delay -loops -generated_clocks]
+  set report [utl::teeStringEnd]
+  if {!$clean} {
+    set untimed {}
+    set other {}
+    set listing 0
+    foreach line [split $report \n] {
+      if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoints?\.} $line]} {
+        set listing 1
+      } elseif {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+        set object [get_pins -quiet $name]
+        if {$object eq ""} { set object [get_ports -quiet $name] }
+        set slack [expr {$object eq "" ? "INF" : [get_property $object slack_max]}]
+        if {![string is double -strict $slack] || abs($slack) > 1e20} { lappend untimed $name }
+      } elseif {[string trim $line] ne ""} {
+        set listing 0
+        lappend other $line
+      }
+    }
+    if {[llength $other] || [llength $untimed]} {
+      utl::error FLW 932 "$sdc: check_setup is not clean ([llength $untimed] endpoints untimed, first other line: [lindex $other 0])"
+    }
+    utl::info FLW 934 "$sdc: every endpoint that check_setup names is timed by a path delay"
   }
   utl::info FLW 933 "$sdc: read clean, every endpoint constrained"
 }

@@ -8,7 +8,10 @@
 #                          on a path with less than RXFE_ECO_DRIVE_SLACK (ns)
 #                          of setup slack, or any net above
 #                          RXFE_ECO_DRIVE_ANY (ns), gets a buffer at its driver
+#   RXFE_ECO_CLOCK_FANOUT  sinks above which a clock buffer gets a copy
 #   RXFE_ECO_REROUTE_NETS  nets whose wires are routed again in any case
+#   RXFE_ECO_REROUTE_DRC   a detailed router report whose nets are routed again
+#   RXFE_ECO_PRE_TCL       a script of the block's own, sourced after loading
 #   RXFE_ECO_SLEW_MARGIN, RXFE_ECO_CAP_MARGIN  repair margins (%)
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -20,6 +23,8 @@ proc eco_setting {name default} {
 }
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+set pre_tcl [eco_setting RXFE_ECO_PRE_TCL {}]
+if {$pre_tcl ne ""} { source $pre_tcl }
 
 # Extraction and figures
 define_process_corner -ext_model_index 0 X
@@ -146,6 +151,59 @@ if {$clock_slew > 0} {
 }
 utl::info FLW 975 "$moved_drivers clock drivers moved to their sinks"
 
+# Clock buffers over the fanout limit
+# The tree builder gave the root buffer of a small gated clock all 16 of its
+# sinks. A copy of the buffer on the same input takes the eastern half, next
+# to them; the repair below never splits a clock net.
+set clock_fanout [eco_setting RXFE_ECO_CLOCK_FANOUT 0]
+set split_buffers 0
+if {$clock_fanout > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver NULL
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend sinks [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
+      }
+    }
+    if {[llength $sinks] <= $clock_fanout || $driver eq "NULL"} continue
+    set source [$driver getInst]
+    set master [$source getMaster]
+    set inputs {}
+    foreach iterm [$source getITerms] {
+      if {[$iterm isInputSignal]} { lappend inputs $iterm }
+    }
+    if {[llength $inputs] != 1 || ![$master isCoreAutoPlaceable]} {
+      utl::warn FLW 980 "[$net getName]: [llength $sinks] sinks, driver [$source getName] is no buffer"
+      continue
+    }
+    set copy [odb::dbInst_create $block $master eco_clock_$split_buffers]
+    set copy_net [odb::dbNet_create $block eco_clock_net_$split_buffers]
+    $copy_net setSigType CLOCK
+    [$copy findITerm [[[lindex $inputs 0] getMTerm] getName]] connect [[lindex $inputs 0] getNet]
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    set moved [lrange [lsort -integer -index 0 $sinks] [expr {[llength $sinks] / 2}] end]
+    set xs {}
+    set ys {}
+    foreach entry $moved {
+      set iterm [lindex $entry 1]
+      $iterm disconnect
+      $iterm connect $copy_net
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    $copy setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
+      [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $copy setPlacementStatus PLACED
+    utl::info FLW 981 "[$net getName]: [llength $moved] of [llength $sinks] sinks to a copy of [$source getName]"
+    incr split_buffers
+  }
+}
+
 # Weak drivers on long routed nets: where routing took a net round a macro,
 # the extracted load is several times the placement estimate, which the
 # repair below works with once a net changes, so it neither sizes nor buffers
@@ -231,6 +289,27 @@ foreach name [eco_setting RXFE_ECO_REROUTE_NETS {}] {
   set net [$block findNet $name]
   if {$net eq "NULL"} { utl::error FLW 976 "RXFE_ECO_REROUTE_NETS: no net $name" }
   dict set touched $name $net
+}
+
+# Nets in the routing stage's last violations
+# Ripped up and routed again with every other wire in place, a handful of
+# nets that the router left in violation usually finds a clean path.
+set drc_report [eco_setting RXFE_ECO_REROUTE_DRC {}]
+if {$drc_report ne ""} {
+  set violating 0
+  set stream [open $drc_report]
+  foreach line [split [read $stream] \n] {
+    if {![string match *srcs:* $line]} continue
+    foreach word [regexp -all -inline {net:\S+} $line] {
+      set name [string map {\\ {}} [string range $word 4 end]]
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {![dict exists $touched $name]} { incr violating }
+      dict set touched $name $net
+    }
+  }
+  close $stream
+  utl::info FLW 979 "$violating nets from the violations in $drc_report"
 }
 
 # Destroy their wires

@@ -61,6 +61,10 @@ export IO_PLACER_H = Metal3
 # Placement
 export PLACE_DENSITY ?= 0.60
 export GPL_TIMING_DRIVEN = 0
+# Units fenced into their bands by the SRAM column for global placement, and
+# the fences dropped again before repair (fences.tcl)
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/fences.tcl
+export PRE_RESIZE_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/fences.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/place_check.tcl
 export POST_DETAIL_PLACE_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/place_check.tcl
