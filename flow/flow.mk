@@ -119,13 +119,10 @@ $(ANTENNA_DIR)/route.done: $(ANTENNA_DIR)/cts.done $(ANTENNA_FLOW)/route.tcl
 # cells legalized, the touched nets routed again, antenna rounds and fill
 # (flow/README.rst). It writes 5_route.odb for the final stage.
 # The nets that the routing stage left in violation are routed again, with
-# a Metal4 keep-out at the SRAM edge where those were. The capacitance
-# margin is 30%: with 20% the sign-off still found four SRAM data outputs at
-# up to 69.5 fF against their 64 fF, which the ECO's own count after routing
-# did not show.
+# a Metal4 keep-out at the SRAM edge where those were.
 eco-antenna: $(ANTENNA_DIR)/eco.done
 
-ECO_ANTENNA = RXFE_ECO_CLOCK_FANOUT=8 RXFE_ECO_DRIVE_SLEW=0.5 RXFE_ECO_CAP_MARGIN=30 MAX_REPAIR_ANTENNAS_ITER_DRT=3 \
+ECO_ANTENNA = RXFE_ECO_CLOCK_FANOUT=8 RXFE_ECO_DRIVE_SLEW=0.5 MAX_REPAIR_ANTENNAS_ITER_DRT=3 \
   RXFE_ECO_REROUTE_DRC=$(ANTENNA_DIR)/reports/ihp-sg13g2/rxfe_antenna/base/5_route_drc.rpt \
   RXFE_ECO_PRE_TCL=$(ANTENNA_FLOW)/sram_keepout.tcl
 $(ANTENNA_DIR)/eco.done: $(ANTENNA_DIR)/route.done $(FLOW_ROOT)/flow/common/eco.tcl $(ANTENNA_FLOW)/sram_keepout.tcl

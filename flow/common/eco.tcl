@@ -119,6 +119,7 @@ if {$clock_slew > 0} {
     set xs {}
     set ys {}
     set driver NULL
+    set leaf 1
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver [$iterm getInst]
@@ -129,13 +130,17 @@ if {$clock_slew > 0} {
       if {$pin eq ""} continue
       set slew [get_property $pin slew_max]
       if {$slew > $worst} { set worst $slew }
+      # Only leaf drivers move. A tree buffer's sinks are spread over the
+      # block, and on the top their centre lay up to 943 um away.
+      set sink [[$iterm getInst] getMaster]
+      if {![$sink isBlock] && ![regexp {^sg13g2_(s?df|dl[hl])} [$sink getName]]} { set leaf 0 }
       # A flop counts at its centre, a macro (a partition, an SRAM) at its pin
       set box [[$iterm getInst] getBBox]
       if {[[[$iterm getInst] getMaster] isBlock]} { set box [$iterm getBBox] }
       lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
       lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
-    if {$worst <= $clock_slew || $driver eq "NULL" || [llength $xs] == 0} continue
+    if {$worst <= $clock_slew || !$leaf || $driver eq "NULL" || [llength $xs] == 0} continue
     if {![[$driver getMaster] isCoreAutoPlaceable] || [$driver getPlacementStatus] ne "LOCKED"} continue
     set cx [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
     set cy [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
