@@ -137,3 +137,27 @@ corner. Overflow and DRC are given once routing exists.
      - 0
      - not routed
      - partition_fences.rst
+   * - partition, fenced run, routed (fences in the flow, from synthesis)
+     - GDS, whole sign-off run (SIGNOFF FAIL)
+     - -0.043 (``scan_out[0]``; registers met)
+     - -0.043
+     - -0.011
+     - 0
+     - 0 kit markers; 3 router violations (2 Metal4 spacing, 1 Metal5 short to VSS)
+     - 986,943 (63.6%); partition_route.rst
+   * - partition, fenced run after its ECO
+     - GDS, whole sign-off run (SIGNOFF OPEN, electrical only)
+     - +0.039
+     - 0
+     - +0.029
+     - 0
+     - 0 kit markers, 0 router violations, LVS clean
+     - 988,739 (63.7%); partition_route.rst
+   * - top, fourth run (on the fenced partition; place check passes set_max_delay-timed endpoints)
+     - GDS, whole sign-off run (SIGNOFF OPEN)
+     - -1.264
+     - -55.5
+     - -0.174
+     - 0
+     - 0 (main rules, partitions as black boxes); LVS clean
+     - 386,255 (own cells); top_route.rst

@@ -1,6 +1,115 @@
 Partition to GDS
 ================
 
+Fenced run
+----------
+
+Run: ``make final-antenna abstract-antenna`` from synthesis on a new build
+folder on 2026-12-23, 8 threads, with the placement fences of
+``flow/rxfe_antenna/fences.tcl`` in the flow (``runs/partition_fences.rst``),
+then ``make eco-antenna`` and the final stage again. Nothing else changed
+against the second routed run. The fences put 788 cells of the reorder,
+12,609 of the filterbank and 17,540 of the front end into their bands, and
+the cells outside them fill their rows to 39%.
+
+==============================  ==================  ==================
+Figure                          second run          fenced run
+==============================  ==================  ==================
+setup after the tree            not kept            -0.286 ns
+(placement parasitics)
+WNS at global route, repaired   -1.087 -> -0.139    -0.419 -> +0.001 ns
+global routing                  710 s               379 s
+detailed routing                5,102 s, 0 left     6,253 s, 9 left
+setup, slow (sign-off)          -2.482 ns           -0.043 ns, only at
+                                                    ``scan_out[0]``; every
+                                                    register path met
+hold, fast (sign-off)           -0.092 ns           -0.011 ns (7 endpoints,
+                                                    cfg_wdata inputs)
+clock pin slew                  518 ps (47 pins)    met
+slew pins over, slow            31                  20
+capacitance pins over, slow     9                   21 (SRAM data outputs)
+kit DRC markers                 1 (M2.b)            0
+clock insertion, slow           not kept            2.40 ns (skew 0.38 ns)
+wire length                     2.706 m             2.488 m
+placed cells, utilization       54,299, 64.0%       54,008, 63.6%
+router violations at sign-off   0                   3 (2 Metal4 spacing,
+                                                    1 Metal5 short to VSS)
+==============================  ==================  ==================
+
+The fenced units no longer straddle the even 64x64, and the detoured
+nets behind the second run's -2.482 ns are gone. Detailed routing took longer,
+because the nets that still cross the even 64x64 do so over it now. Its first
+pass (3,625 s) ended with six violations, and two antenna rounds brought the
+antenna count to 0 but left nine: Metal4 landings 0.175 um from the SRAM's
+Metal4 shapes at its north edge (spacing 0.21 um), which has no signal pins,
+and two Metal5 wires over the SRAM shorted to a VSS strap.
+
+::
+
+    violation type: Metal Spacing
+        srcs: net:cic_slot\[2\] inst:u_even_sram.u_macro
+        bbox = (392.0550, 775.0000) - (392.2650, 775.1750) on Layer Metal4
+    violation type: Short
+        srcs: net:cic_slot\[3\] net:VSS
+        bbox = (363.8800, 715.5100) - (364.0800, 717.1100) on Layer Metal5
+
+The whole ``signoff run signoff/rxfe_antenna.toml --record`` (-j 7, 23
+minutes) on this routed database passed 24 checks. It failed routing (the
+router's check) and drc, where only the stale pending row failed (the kit's
+deck found nothing), and left lvs (the short), slack and electrical open.
+
+ECO
+~~~
+
+``make eco-antenna`` (1,503 s) routed the six nets in the router's report
+again with a 0.3 um Metal4 keep-out over the even 64x64's north edge
+(``flow/rxfe_antenna/sram_keepout.tcl``). It split the one clock buffer over
+the fanout limit (``clknet_0_u_mbist.g_check[2].u_word_gate.gclk``, 16 sinks)
+with a copy next to the eastern half, buffered 24 weak drivers, inserted 24
+buffers for capacitance and slew and 15 for hold, and routed 197 nets again.
+Clock drivers no longer move, since the fenced tree meets the clock slew
+limit. The incremental detailed route took 1,002 s and ended with no
+violation, and one antenna round (16 diodes, 417 s) left none.
+
+==============================  ==================  ==================
+Figure (sign-off)               before the ECO      after the ECO
+==============================  ==================  ==================
+setup, worst of all modes       -0.043 ns           +0.039 ns
+hold, worst of all modes        -0.011 ns           +0.029 ns
+slew pins over                  20                  0
+capacitance pins over           21                  4 (SRAM A_DOUT, up to
+                                                    69.49 fF against 64)
+fanout over 8                   1                   0
+router violations               3                   0
+==============================  ==================  ==================
+
+The whole ``signoff run signoff/rxfe_antenna.toml --record`` (-j 7, 35
+minutes, most of it the DRC deck) on the final database after the ECO
+passed 28 checks, drc and lvs among them, and ended OPEN on electrical
+alone. Its figures are in ``runs/signoff.csv``.
+
+::
+
+    OPEN  electrical   25 of 28 items passed, 148 s
+      fail capacitance/func/slow_1p08V_125C: 4 pins over; worst
+        u_reorder_sram.u_macro/A_DOUT[50] 69.49 fF (at most 64),
+        u_even_sram.u_macro/A_DOUT[2] 66.22 fF (at most 64)
+    PASS  drc          3 of 3 items passed, 2117 s
+    SIGNOFF OPEN rxfe_antenna (not signed off): 28 passed; open: electrical
+
+The four data outputs over the limit were within the ECO's own count after
+routing. The kit's deck ran its extra rules, but not the density rules.
+
+A second ECO with a 30% capacitance margin, run from the same routed
+database for those four outputs, buffered 52 nets instead of 32 and routed
+237 again. Its detailed route (1,986 s) and the first antenna round both
+ended on one Metal5 short to VSS over the even 64x64, of the kind that the
+routing stage had left (``_080156_`` at 316.0, 715.5 um), so it was stopped,
+and the landed partition is the first ECO's, with the 20% margin. Wires that
+cross the even 64x64 still drop to Metal5 over its south VSS strap; closing
+Metal5 over the SRAMs to signals (they need only TopMetal1 to cross) would
+remove that kind of short at the routing stage.
+
 ECO on the second routed run
 ----------------------------
 

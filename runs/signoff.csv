@@ -1,30 +1,30 @@
 name,figure,value
 rxfe_antenna,bench_grid_cycles_per_sample,13.9881
 rxfe_antenna,bench_iq_cycles_per_sample,7.6497
-rxfe_antenna,cell_area_um2,993761
+rxfe_antenna,cell_area_um2,988739
 rxfe_antenna,core_area_um2,1.94533e+06
 rxfe_antenna,die_area_um2,2.0068e+06
 rxfe_antenna,excepted_endpoints,0
 rxfe_antenna,exceptions,6
-rxfe_antenna,hold_slack_ns,-0.091816
+rxfe_antenna,hold_slack_ns,0.028893
 rxfe_antenna,period_ns,8.51
-rxfe_antenna,power_mw,28.5878
-rxfe_antenna,setup_slack_ns,-2.48199
+rxfe_antenna,power_mw,28.5697
+rxfe_antenna,setup_slack_ns,0.038963
 rxfe_antenna,synth_cells,91431
 rxfe_antenna,timed_endpoints,65063
-rxfe_antenna,wire_length_um,2.70559e+06
+rxfe_antenna,wire_length_um,2.49209e+06
 rxfe_top,bench_grid_cycles_per_sample,13.9881
 rxfe_top,bench_iq_cycles_per_sample,7.6497
-rxfe_top,cell_area_um2,392602
+rxfe_top,cell_area_um2,386255
 rxfe_top,core_area_um2,9.8457e+06
 rxfe_top,die_area_um2,1.08832e+07
-rxfe_top,excepted_endpoints,6012
+rxfe_top,excepted_endpoints,6016
 rxfe_top,exceptions,12
-rxfe_top,hold_slack_ns,-0.595571
+rxfe_top,hold_slack_ns,-0.451842
 rxfe_top,max_delays_ns,8.5
 rxfe_top,period_ns,8.51
-rxfe_top,power_mw,126.512
-rxfe_top,setup_slack_ns,-1.69925
+rxfe_top,power_mw,125.701
+rxfe_top,setup_slack_ns,-1.26356
 rxfe_top,synth_cells,13383
-rxfe_top,timed_endpoints,27575
-rxfe_top,wire_length_um,2.43427e+06
+rxfe_top,timed_endpoints,27580
+rxfe_top,wire_length_um,2.38539e+06

@@ -1,6 +1,92 @@
 Top to GDS
 ==========
 
+Fourth run
+----------
+
+Run: ``make route-top final-top`` from synthesis on a new build folder on
+2026-12-23 and 24, 6 threads, with the views of the fenced partition after
+its ECO (``runs/partition_route.rst``). The top's scripts are those of the
+third run. The placement check stopped once on the ``shift`` constraints:
+``check_setup`` named the partitions' ``rst_n`` pins and the pclk and tck
+core-reset synchronizers unconstrained, because ``rst_n`` has a
+``set_max_delay`` and no input delay in ``shift`` since the third run. Those
+paths are timed (slack +6.67 ns at ``u_ant0/rst_n``), so the check now
+passes an endpoint that has a finite slack, and it still stops with the
+``set_max_delay`` removed.
+
+========================  ==================================================
+Stage                     Result
+========================  ==================================================
+synthesis                 12,465 cells, 2,803 flops, 224,191 um2 (own logic)
+after the tree            WNS -0.415 ns, fast hold +0.034 ns (placement
+                          parasitics)
+global routing            741 s, no overflow; repair: setup -1.136 ->
+                          +0.006 ns (203 endpoints), hold -0.620 ->
+                          -0.146 ns (4 buffers accepted)
+detailed routing          2,047 s with one antenna round (8 violations,
+                          then 0), 0 violations
+final stage               84 s, GDS 13 s
+========================  ==================================================
+
+Global routing took 12 minutes against 49 in the third run. The fenced
+partition's clock insertion is 2.40 ns at slow (its view), so the top's tree
+no longer has to delay its own registers to match one of over 4 ns.
+
+The sign-off command's timing groups on this database (``--only
+slack,clocks,electrical``, -j 8):
+
+::
+
+    fail setup/func/slow_1p08V_125C: -1.2636 ns, u_gsm_merge.u_power.energy_select[5]
+      to u_gsm_merge.u_power.g_accumulator[4].entry_sum[6]; 181 of 6149 endpoints miss
+    fail recovery/func/slow_1p08V_125C: -0.57577 ns, u_reset_pipeline.core_stage
+      to u_gsm_merge.u_power.result_sum[36]/RESET_B; 133 of 2803 endpoints miss
+    fail hold/func/fast_1p32V_m40C: -0.17402 ns, u_ant2/gsm_out_data[30]
+      to u_gsm_merge.g_fifo[2].u_fifo.g_entry[3].word[30]; 224 of 6093 endpoints miss
+    fail port_skew/func/slow_1p08V_125C/clk: 0.60702 ns (at most 0.5),
+      u_lte_interleave.lte_tdata[7] at 4.993, mean 5.6; 33 of 202 port registers over
+    fail slew/func/slow_1p08V_125C: 93 pins over; worst _17293_/C 3.822 ns (at most 2.507)
+
+Against the third run, setup improved from -1.699 to -1.264 ns and hold at
+fast from -0.246 to -0.174 ns, slew pins fell from 169 to 93, and the TAP
+reset synchronizer's clock slew now passes. The reset tree into the GSM power
+registers now misses recovery, and the LTE output registers sit 0.6 ns ahead
+of the mean clock arrival. No ECO has run on the top.
+
+The whole ``signoff run signoff/rxfe_top.toml --record`` (-j 8, 15 minutes)
+on this database passed 26 checks and ended OPEN. The partition's whole run
+passed drc and lvs, so the top's LVS and DRC took the partitions as black
+boxes, and the DRC (the kit's main rules) took 555 s against 77 minutes when
+it read their inside. Its figures are in ``runs/signoff.csv``.
+
+::
+
+    PASS  lvs          10 of 10 items passed, 549 s
+      note: black boxes, not checked inside: rxfe_antenna (passed in
+        build/signoff/rxfe_antenna-eco1/report.json)
+    PASS  drc          3 of 3 items passed, 555 s
+    OPEN  levels       0 of 1 items passed
+      fail rxfe_antenna: build/signoff/rxfe_antenna-eco1/report.json says OPEN
+    SIGNOFF OPEN rxfe_top (not signed off): 26 passed; open: slack, clocks,
+      electrical, levels
+
+``make eco-top`` was started on this database and stopped by hand after
+its edits began. Its clock step moves every clock driver whose sinks see over
+0.15 ns to their centre, and here that took in tree buffers, not only leaves:
+``clkbuf_2_0_0_clk`` would have moved 943 um west and ``clkbuf_2_2_0_clk``
+619 um east, which unbalances the tree. The step has to be held to drivers
+of registers before the top's ECO can run. Its figures before the edits, on
+the flow's own constraints: setup -0.767 ns at slow, hold -0.509 ns at slow
+(189 endpoints) and -0.141 ns at fast, 41 slew and 12 capacitance pins.
+
+The own checks on the same databases: ``make flat-timing`` fails (setup
+-1.264 ns, hold -0.399 ns at slow and -0.216 ns at fast, insertion means
+5.60 ns at the top's registers and 4.62 to 4.89 ns in the partitions), and
+``make irem-top`` passes the drop (1.25% VDD with the partition's, against
+2%) but not the rail via stacks (261.0% of 70% of DCCURRENTDENSITY read as
+mA per um2).
+
 Third run
 ---------
 
