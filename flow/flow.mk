@@ -237,25 +237,27 @@ $(TOP_DIR)/route.done: $(TOP_DIR)/cts.done $(addprefix $(TOP_FLOW)/,route.tcl an
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/5_route_routed.sdc
 	touch $@
 
-# ECO on the routed top, run by hand like the partition's: the partitions
-# move onto the partition's current abstract (5_4_view.odb), then the same
-# ECO, with one antenna round, because each round reruns the router's first
-# passes over the whole top. The final stage runs again after it.
+# ECO on the routed top: the partitions move onto the partition's current
+# abstract (5_4_view.odb), then the same ECO as the partition's, with one
+# antenna round, because each round reruns the router's first passes over
+# the whole top. It writes 5_route.odb for the final stage.
+eco-top: $(TOP_DIR)/eco.done
+
 ECO_TOP = RXFE_ECO_INPUT=5_4_view RXFE_ECO_CLOCK_SLEW=0.15 RXFE_ECO_DRIVE_SLEW=0.5 RXFE_ECO_SLEW_MARGIN=40 MAX_REPAIR_ANTENNAS_ITER_DRT=1 \
   RXFE_ECO_REROUTE_DRC=$(TOP_DIR)/reports/ihp-sg13g2/rxfe_top/base/5_route_drc.rpt
-eco-top: $(TOP_DIR)/route.done $(ANTENNA_DIR)/final.done $(ANTENNA_DIR)/abstract.done \
+$(TOP_DIR)/eco.done: $(TOP_DIR)/route.done $(ANTENNA_DIR)/final.done $(ANTENNA_DIR)/abstract.done \
     $(TOP_FLOW)/partition_view.tcl $(FLOW_ROOT)/flow/common/eco.tcl
 	env RXFE_PARTITION_LEF=$(ANTENNA_RESULTS)/rxfe_antenna.lef RXFE_VIEW_IN=5_route_routed RXFE_VIEW_OUT=5_4_view \
 	  $(call orfs,rxfe_top,$(TOP_RTL)) run RUN_SCRIPT=$(TOP_FLOW)/partition_view.tcl RUN_LOG_NAME_STEM=5_4_partition_view
 	rm -f $(TOP_RESULTS)/5_5_eco_unrouted.odb
 	$(call timed,eco,rxfe_top) env $(ECO_TOP) $(call orfs,rxfe_top,$(TOP_RTL)) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
-	rm -f $(TOP_DIR)/final.done
+	touch $@
 
 # The top's GDS takes in the partition's, so it follows the partition's final
 # stage too. A partition routed again after the top keeps its pins, and the
 # top's instances move onto its current abstract first.
-$(TOP_DIR)/final.done: $(TOP_DIR)/route.done $(ANTENNA_DIR)/final.done $(TOP_FLOW)/partition_view.tcl
+$(TOP_DIR)/final.done: $(TOP_DIR)/eco.done $(ANTENNA_DIR)/final.done $(TOP_FLOW)/partition_view.tcl
 	env RXFE_PARTITION_LEF=$(ANTENNA_RESULTS)/rxfe_antenna.lef $(call orfs,rxfe_top,$(TOP_RTL)) run \
 	  RUN_SCRIPT=$(TOP_FLOW)/partition_view.tcl RUN_LOG_NAME_STEM=5_4_partition_view
 	$(call timed,final,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-finish

@@ -38,11 +38,11 @@ lef = "build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/rxfe_antenna
 gds = "build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/6_final.gds"
 lib = { slow = "build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/rxfe_antenna_slow.lib", typical = "build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/rxfe_antenna_typ.lib", fast = "build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/rxfe_antenna_fast.lib" }
 
-# The kit's main rules only, as at a release of over 10,000 cells: the extra
-# rules ran for over 50 minutes on the flattened top without finishing. The
-# partition's own runs keep them, so they are judged on all of its layout.
+# The kit's extra rules run too. With the partitions accepted as black boxes
+# the deck reads the top's own layout only, and the extra rules took 43
+# minutes there; on the flattened top they had not finished in 50.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # Scan
 [[inserted]]
