@@ -161,3 +161,11 @@ corner. Overflow and DRC are given once routing exists.
      - 0
      - 0 (main rules, partitions as black boxes); LVS clean
      - 386,255 (own cells); top_route.rst
+   * - top, fourth run after its ECO (clock step on leaf drivers only)
+     - GDS, whole sign-off run (SIGNOFF OPEN)
+     - -0.469
+     - -14.7
+     - -0.072
+     - 0
+     - 0 (main rules); LVS clean; 4 antenna nets
+     - 394,046 (own cells); top_route.rst

@@ -52,13 +52,17 @@ Against the third run, setup improved from -1.699 to -1.264 ns and hold at
 fast from -0.246 to -0.174 ns, slew pins fell from 169 to 93, and the TAP
 reset synchronizer's clock slew now passes. The reset tree into the GSM power
 registers now misses recovery, and the LTE output registers sit 0.6 ns ahead
-of the mean clock arrival. No ECO has run on the top.
+of the mean clock arrival. These figures are from before the top's ECO
+(below).
 
 The whole ``signoff run signoff/rxfe_top.toml --record`` (-j 8, 15 minutes)
-on this database passed 26 checks and ended OPEN. The partition's whole run
+on this database, before the ECO, passed 26 checks and ended OPEN. The partition's whole run
 passed drc and lvs, so the top's LVS and DRC took the partitions as black
 boxes, and the DRC (the kit's main rules) took 555 s against 77 minutes when
-it read their inside. Its figures are in ``runs/signoff.csv``.
+it read their inside. A DRC run with the kit's extra rules as well
+(``--only drc``, -j 4, on a copy of the configuration with
+``extra_rules = true``) passed on the same layout in 2,565 s, so the top's
+configuration now runs them.
 
 ::
 
@@ -71,21 +75,59 @@ it read their inside. Its figures are in ``runs/signoff.csv``.
     SIGNOFF OPEN rxfe_top (not signed off): 26 passed; open: slack, clocks,
       electrical, levels
 
-``make eco-top`` was started on this database and stopped by hand after
-its edits began. Its clock step moves every clock driver whose sinks see over
-0.15 ns to their centre, and here that took in tree buffers, not only leaves:
-``clkbuf_2_0_0_clk`` would have moved 943 um west and ``clkbuf_2_2_0_clk``
-619 um east, which unbalances the tree. The step has to be held to drivers
-of registers before the top's ECO can run. Its figures before the edits, on
-the flow's own constraints: setup -0.767 ns at slow, hold -0.509 ns at slow
-(189 endpoints) and -0.141 ns at fast, 41 slew and 12 capacitance pins.
+ECO
+~~~
 
-The own checks on the same databases: ``make flat-timing`` fails (setup
--1.264 ns, hold -0.399 ns at slow and -0.216 ns at fast, insertion means
-5.60 ns at the top's registers and 4.62 to 4.89 ns in the partitions), and
-``make irem-top`` passes the drop (1.25% VDD with the partition's, against
-2%) but not the rail via stacks (261.0% of 70% of DCCURRENTDENSITY read as
-mA per um2).
+The first ``make eco-top`` on this database was stopped by hand after its
+edits began. Its clock step moved every clock driver whose sinks see over
+0.15 ns to their centre, and that took in tree buffers, not only leaves:
+``clkbuf_2_0_0_clk`` would have moved 943 um west and ``clkbuf_2_2_0_clk``
+619 um east, which unbalances the tree. The step now moves a driver only if
+all its sinks are registers or macros.
+
+The second run (1,530 s, 10 threads) moved two leaf buffers, buffered 170
+weak drivers, inserted 72 buffers for slew and fanout, repaired setup on 64
+endpoints (37 cells sized up) and hold with 79 buffers, and routed 977 nets
+again. The detailed route took 1,222 s and ended with no violation; its one
+antenna round put in 62 diodes for 29 violations and left 4.
+
+==============================  ==================  ==================
+Figure (sign-off)               before the ECO      after the ECO
+==============================  ==================  ==================
+setup, slow                     -1.264 ns (181)     -0.469 ns (73)
+recovery, slow                  -0.576 ns (133)     met
+hold, slow / typical / fast     -0.332 / -0.205 /   -0.080 / -0.028 /
+                                -0.174 ns           -0.072 ns
+output hold                     -0.452 ns           met
+clk port skew                   0.607 ns            0.657 ns
+slew and capacitance pins       93 and 23           0 and 0
+antenna nets                    0                   4
+==============================  ==================  ==================
+
+The whole ``signoff run signoff/rxfe_top.toml --record`` (-j 10, main DRC
+rules) on the top after its ECO passed 26 checks, electrical among them, and
+ended OPEN on antenna, slack, clocks and levels. Its figures are in
+``runs/signoff.csv`` (power 125.7 mW, IR drop 0.94%).
+
+::
+
+    OPEN  antenna      0 of 1 items passed
+      fail nets: 4 nets break an antenna rule: bist_acknowledge on Metal3 at
+        u_tap_user_register.u_acknowledge_sync.stage1/D (ratio 378.20, at most 200.00)
+    OPEN  slack        52 of 63 items passed
+      fail setup/func/slow_1p08V_125C: -0.46889 ns, u_gsm_merge.u_power.energy_select[2]
+        to u_gsm_merge.u_power.g_accumulator[7].entry_sum[46]; 73 of 6149 endpoints miss
+    PASS  electrical   28 of 28 items passed
+    SIGNOFF OPEN rxfe_top (not signed off): 26 passed; open: antenna, slack,
+      clocks, levels
+
+The own checks on the top after its ECO: ``make scan-sim-top`` passes (38
+chains, every scan flop on one), ``make flat-timing`` fails (setup -0.462 ns,
+hold -0.385 ns at slow and -0.187 ns at fast, insertion means 5.60 ns at the
+top's registers and 4.62 to 4.91 ns in the partitions), and ``make irem-top``
+passes the drop (1.25% VDD with the partition's, against 2%) but not the rail
+via stacks (265.7% of 70% of DCCURRENTDENSITY read as mA per um2). Before the
+ECO, flat timing gave setup -1.264 ns and hold -0.399 ns.
 
 Third run
 ---------
