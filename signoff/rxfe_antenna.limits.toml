@@ -44,3 +44,9 @@ max = 7.65
 [[goal]]
 figure = "bench_grid_cycles_per_sample"
 max = 14.0
+
+# Outline at RTL freeze: a 3:2 die of 1,730 x 1,160 um, sized from the first
+# synthesis for 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2006800

@@ -106,3 +106,9 @@ max = 7.65
 [[goal]]
 figure = "bench_grid_cycles_per_sample"
 max = 14.0
+
+# Outline at RTL freeze: 7,160 x 1,520 um, four partitions in a row with
+# 40 um channels, the corridor and the south strip
+[[goal]]
+figure = "die_area_um2"
+max = 10883200
