@@ -72,7 +72,7 @@ $(ANTENNA_DIR)/floorplan.done: $(ANTENNA_DIR)/synth.done $(COMMON_TCL) \
 # Global and legal placement, each checked for macros and supplies, then the
 # constraints of every mode against the placed partition
 $(ANTENNA_DIR)/place.done: $(ANTENNA_DIR)/floorplan.done $(COMMON_TCL) \
-    $(addprefix $(ANTENNA_FLOW)/,pins.tcl fences.tcl place.tcl place_check.tcl)
+    $(addprefix $(ANTENNA_FLOW)/,pins.tcl fences.tcl resize.tcl sram_buffers.tcl place.tcl place_check.tcl)
 	$(call timed,global_place,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) \
 	  do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(call timed,detail_place,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) \
@@ -105,7 +105,7 @@ $(ANTENNA_DIR)/cts.done: $(ANTENNA_DIR)/place.done $(ANTENNA_FLOW)/cts.tcl
 # mended by the ECO stage on extracted parasitics. Then detailed routing and
 # fill cells.
 GRT_REPAIR = SKIP_INCREMENTAL_REPAIR=0 SLEW_MARGIN=20 CAP_MARGIN=20
-$(ANTENNA_DIR)/route.done: $(ANTENNA_DIR)/cts.done $(ANTENNA_FLOW)/route.tcl
+$(ANTENNA_DIR)/route.done: $(ANTENNA_DIR)/cts.done $(addprefix $(ANTENNA_FLOW)/,route.tcl sram_routing.tcl)
 	$(call timed,global_route,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-5_1_grt $(GRT_REPAIR)
 	$(call timed,detail_route,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -124,8 +124,8 @@ eco-antenna: $(ANTENNA_DIR)/eco.done
 
 ECO_ANTENNA = RXFE_ECO_CLOCK_FANOUT=8 RXFE_ECO_DRIVE_SLEW=0.5 MAX_REPAIR_ANTENNAS_ITER_DRT=3 \
   RXFE_ECO_REROUTE_DRC=$(ANTENNA_DIR)/reports/ihp-sg13g2/rxfe_antenna/base/5_route_drc.rpt \
-  RXFE_ECO_PRE_TCL=$(ANTENNA_FLOW)/sram_keepout.tcl
-$(ANTENNA_DIR)/eco.done: $(ANTENNA_DIR)/route.done $(FLOW_ROOT)/flow/common/eco.tcl $(ANTENNA_FLOW)/sram_keepout.tcl
+  RXFE_ECO_PRE_TCL=$(ANTENNA_FLOW)/sram_routing.tcl
+$(ANTENNA_DIR)/eco.done: $(ANTENNA_DIR)/route.done $(FLOW_ROOT)/flow/common/eco.tcl $(ANTENNA_FLOW)/sram_routing.tcl
 	rm -f $(ANTENNA_RESULTS)/5_5_eco_unrouted.odb
 	$(call timed,eco,rxfe_antenna) env $(ECO_ANTENNA) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco

@@ -64,7 +64,7 @@ export GPL_TIMING_DRIVEN = 0
 # Units fenced into their bands by the SRAM column for global placement, and
 # the fences dropped again before repair (fences.tcl)
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/fences.tcl
-export PRE_RESIZE_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/fences.tcl
+export PRE_RESIZE_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/resize.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/place.tcl
 export POST_GLOBAL_PLACE_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/place_check.tcl
 export POST_DETAIL_PLACE_TCL = $(RXFE_FLOW_DIR)/rxfe_antenna/place_check.tcl
