@@ -48,4 +48,5 @@ foreach role {reorder odd even} {
 foreach inst [$block getInsts] {
   if {[string match rxfe_sram_buf_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
+global_connect
 utl::info FLW 982 "$count SRAM outputs buffered with $buffer"
