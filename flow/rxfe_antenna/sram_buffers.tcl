@@ -11,7 +11,8 @@
 #
 # Sourced before resizing (PRE_RESIZE_TCL), after global placement, so that
 # the buffers go next to the pins and repair_design sees them. They are
-# marked dont_touch so that timing repair neither removes nor moves them.
+# marked dont_touch, after they join the supplies, so that timing repair
+# neither removes nor resizes them.
 
 source $::env(RXFE_FLOW_DIR)/rxfe_antenna/setup.tcl
 
@@ -45,8 +46,8 @@ foreach role {reorder odd even} {
     incr count
   }
 }
+global_connect
 foreach inst [$block getInsts] {
   if {[string match rxfe_sram_buf_* [$inst getName]]} { $inst setDoNotTouch 1 }
 }
-global_connect
 utl::info FLW 982 "$count SRAM outputs buffered with $buffer"
