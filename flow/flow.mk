@@ -218,7 +218,7 @@ $(TOP_DIR)/place.done: $(TOP_DIR)/floorplan.done $(addprefix $(TOP_FLOW)/,pins.t
 	done
 	touch $@
 
-$(TOP_DIR)/cts.done: $(TOP_DIR)/place.done $(TOP_FLOW)/cts.tcl
+$(TOP_DIR)/cts.done: $(TOP_DIR)/place.done $(addprefix $(TOP_FLOW)/,cts.tcl clock_balance.tcl)
 	$(call timed,cts,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-cts
 	env DATABASE=$(TOP_RESULTS)/4_cts.odb SDC=constraints/rxfe_top_func.sdc CLOCK_TREE_BUILT=1 \
 	  REPORT=$(TOP_DIR)/cts_timing.txt $(call orfs,rxfe_top,$(TOP_RTL)) run \
@@ -238,15 +238,18 @@ $(TOP_DIR)/route.done: $(TOP_DIR)/cts.done $(addprefix $(TOP_FLOW)/,route.tcl an
 	touch $@
 
 # ECO on the routed top: the partitions move onto the partition's current
-# abstract (5_4_view.odb), then the same ECO as the partition's, with one
-# antenna round, because each round reruns the router's first passes over
-# the whole top. It writes 5_route.odb for the final stage.
+# abstract (5_4_view.odb), the delay chains of the clock tree are cut to the
+# partitions' insertion on the extracted tree (clock_balance.tcl), then the
+# same ECO as the partition's. One antenna round left four nets over the
+# ratio, so it gets three like the partition. It writes 5_route.odb for the
+# final stage.
 eco-top: $(TOP_DIR)/eco.done
 
-ECO_TOP = RXFE_ECO_INPUT=5_4_view RXFE_ECO_CLOCK_SLEW=0.15 RXFE_ECO_DRIVE_SLEW=0.5 RXFE_ECO_SLEW_MARGIN=40 MAX_REPAIR_ANTENNAS_ITER_DRT=1 \
+ECO_TOP = RXFE_ECO_INPUT=5_4_view RXFE_ECO_CLOCK_SLEW=0.15 RXFE_ECO_DRIVE_SLEW=0.5 RXFE_ECO_SLEW_MARGIN=40 MAX_REPAIR_ANTENNAS_ITER_DRT=3 \
+  RXFE_ECO_CLOCK_TCL=$(TOP_FLOW)/clock_balance.tcl \
   RXFE_ECO_REROUTE_DRC=$(TOP_DIR)/reports/ihp-sg13g2/rxfe_top/base/5_route_drc.rpt
 $(TOP_DIR)/eco.done: $(TOP_DIR)/route.done $(ANTENNA_DIR)/final.done $(ANTENNA_DIR)/abstract.done \
-    $(TOP_FLOW)/partition_view.tcl $(FLOW_ROOT)/flow/common/eco.tcl
+    $(addprefix $(TOP_FLOW)/,partition_view.tcl clock_balance.tcl) $(FLOW_ROOT)/flow/common/eco.tcl
 	env RXFE_PARTITION_LEF=$(ANTENNA_RESULTS)/rxfe_antenna.lef RXFE_VIEW_IN=5_route_routed RXFE_VIEW_OUT=5_4_view \
 	  $(call orfs,rxfe_top,$(TOP_RTL)) run RUN_SCRIPT=$(TOP_FLOW)/partition_view.tcl RUN_LOG_NAME_STEM=5_4_partition_view
 	rm -f $(TOP_RESULTS)/5_5_eco_unrouted.odb

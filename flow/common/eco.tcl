@@ -12,6 +12,8 @@
 #   RXFE_ECO_REROUTE_NETS  nets whose wires are routed again in any case
 #   RXFE_ECO_REROUTE_DRC   a detailed router report whose nets are routed again
 #   RXFE_ECO_PRE_TCL       a script of the block's own, sourced after loading
+#   RXFE_ECO_CLOCK_TCL     a script of the block's own that edits the clock
+#                          tree, sourced on the extracted parasitics
 #   RXFE_ECO_SLEW_MARGIN, RXFE_ECO_CAP_MARGIN  repair margins (%)
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -105,6 +107,14 @@ foreach net [$block getNets] {
 # and stays open (eight buffer inputs did).
 est::set_parasitics_src placement
 log_cmd global_route -start_incremental
+
+# Clock tree edits of the block's own
+set clock_tcl [eco_setting RXFE_ECO_CLOCK_TCL {}]
+if {$clock_tcl ne ""} {
+  set ::rxfe_clock_estimate 0
+  source $clock_tcl
+  report_figures "after the clock edits"
+}
 
 # Clock nets whose sinks see a slow edge: a leaf driver that legalization or
 # the tree builder left far from its sinks drives a long wire (on the

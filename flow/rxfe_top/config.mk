@@ -28,6 +28,8 @@ SRAM_MASTERS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 export ADDITIONAL_LEFS = $(PARTITION_DIR)/rxfe_antenna.lef $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lef/$(m).lef)
 export ADDITIONAL_GDS = $(PARTITION_DIR)/6_final.gds $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/gds/$(m).gds)
 export ADDITIONAL_SLOW_LIBS = $(PARTITION_DIR)/rxfe_antenna_slow.lib $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+# The clock balancing reads the partition's insertion from its slow view
+export RXFE_PARTITION_VIEW = $(PARTITION_DIR)/rxfe_antenna_slow.lib
 export ADDITIONAL_FAST_LIBS = $(PARTITION_DIR)/rxfe_antenna_fast.lib $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 SRAM_SLOW_LIBS = $(foreach m,$(SRAM_MASTERS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 

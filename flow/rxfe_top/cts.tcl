@@ -6,6 +6,9 @@ set ::clock_tree_built 1
 read_sdc $::env(RXFE_SDC)
 estimate_parasitics -placement
 
+set ::rxfe_clock_estimate 1
+source $::env(RXFE_FLOW_DIR)/rxfe_top/clock_balance.tcl
+
 repair_timing_helper
 detailed_placement
 global_connect
