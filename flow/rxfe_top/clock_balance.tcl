@@ -186,7 +186,7 @@ foreach item [rxfe_delay_chains $chain_pattern] {
   if {$count > 0} {
     rxfe_cut_chain $chain $count
     utl::info FLW 943 [format "partition chain at %s: %d of %d buffers out (%.3f ns late)" \
-      [[lindex $partitions 0] getInst] $count [llength $chain] $late]
+      [[[lindex $partitions 0] getInst] getName] $count [llength $chain] $late]
   }
 }
 rxfe_clock_estimate
