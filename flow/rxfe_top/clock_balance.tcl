@@ -204,9 +204,10 @@ foreach depth $depths {
     set late [expr {[rxfe_mean_arrival $registers] - $target}]
     set count [expr {min([llength $chain], int(floor($late / [rxfe_chain_delay $chain] + 0.5)))}]
     if {$count > 0} {
+      set head [[lindex $chain 0] getName]
       rxfe_cut_chain $chain $count
       utl::info FLW 944 [format "register chain %s (depth %d, %d registers): %d of %d buffers out (%.3f ns late)" \
-        [[lindex $chain 0] getName] $depth [llength $registers] $count [llength $chain] $late]
+        $head $depth [llength $registers] $count [llength $chain] $late]
     }
   }
   rxfe_clock_estimate
