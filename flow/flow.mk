@@ -218,7 +218,7 @@ $(TOP_DIR)/place.done: $(TOP_DIR)/floorplan.done $(addprefix $(TOP_FLOW)/,pins.t
 	done
 	touch $@
 
-$(TOP_DIR)/cts.done: $(TOP_DIR)/place.done $(addprefix $(TOP_FLOW)/,cts.tcl clock_balance.tcl)
+$(TOP_DIR)/cts.done: $(TOP_DIR)/place.done $(addprefix $(TOP_FLOW)/,clock_wire.tcl cts.tcl clock_balance.tcl)
 	$(call timed,cts,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-cts
 	env DATABASE=$(TOP_RESULTS)/4_cts.odb SDC=constraints/rxfe_top_func.sdc CLOCK_TREE_BUILT=1 \
 	  REPORT=$(TOP_DIR)/cts_timing.txt $(call orfs,rxfe_top,$(TOP_RTL)) run \

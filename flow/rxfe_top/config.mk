@@ -79,6 +79,7 @@ export CTS_CLUSTER_SIZE = 8
 # gets longer steps than the partition's tree.
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(RXFE_FLOW_DIR)/rxfe_top/clock_wire.tcl
 export POST_CTS_TCL = $(RXFE_FLOW_DIR)/rxfe_top/cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
