@@ -24,7 +24,7 @@ else
 endif
 
 # Scripts of the early stages; the ECO and view scripts have stages of their own
-COMMON_TCL := $(filter-out %/eco.tcl,$(wildcard $(FLOW_ROOT)/flow/common/*.tcl))
+COMMON_TCL := $(filter-out %/eco.tcl %/abstract.tcl %/rc_corners.tcl,$(wildcard $(FLOW_ROOT)/flow/common/*.tcl))
 ANTENNA_DIR := $(FLOW_BUILD)/rxfe_antenna
 ANTENNA_RESULTS := $(ANTENNA_DIR)/results/ihp-sg13g2/rxfe_antenna/base
 ANTENNA_FLOW := $(FLOW_ROOT)/flow/rxfe_antenna
@@ -125,7 +125,7 @@ eco-antenna: $(ANTENNA_DIR)/eco.done
 ECO_ANTENNA = RXFE_ECO_CLOCK_FANOUT=8 RXFE_ECO_DRIVE_SLEW=0.5 MAX_REPAIR_ANTENNAS_ITER_DRT=3 \
   RXFE_ECO_REROUTE_DRC=$(ANTENNA_DIR)/reports/ihp-sg13g2/rxfe_antenna/base/5_route_drc.rpt \
   RXFE_ECO_PRE_TCL=$(ANTENNA_FLOW)/sram_routing.tcl
-$(ANTENNA_DIR)/eco.done: $(ANTENNA_DIR)/route.done $(FLOW_ROOT)/flow/common/eco.tcl $(ANTENNA_FLOW)/sram_routing.tcl
+$(ANTENNA_DIR)/eco.done: $(ANTENNA_DIR)/route.done $(addprefix $(FLOW_ROOT)/flow/common/,eco.tcl rc_corners.tcl) $(ANTENNA_FLOW)/sram_routing.tcl
 	rm -f $(ANTENNA_RESULTS)/5_5_eco_unrouted.odb
 	$(call timed,eco,rxfe_antenna) env $(ECO_ANTENNA) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
@@ -150,7 +150,7 @@ ANTENNA_STAGE ?= 6_final
 stage_stamps := 3_place:place.done 4_cts:cts.done 6_final:final.done
 abstract_stamp = $(ANTENNA_DIR)/$(patsubst $(ANTENNA_STAGE):%,%,$(filter $(ANTENNA_STAGE):%,$(stage_stamps)))
 
-$(ANTENNA_DIR)/abstract.done: $(abstract_stamp) $(FLOW_ROOT)/flow/common/abstract.tcl $(ANTENNA_SDC)
+$(ANTENNA_DIR)/abstract.done: $(abstract_stamp) $(addprefix $(FLOW_ROOT)/flow/common/,abstract.tcl rc_corners.tcl) $(ANTENNA_SDC)
 	for corner in slow fast typ; do \
 	  env DATABASE=$(ANTENNA_RESULTS)/$(ANTENNA_STAGE).odb SDC=constraints/rxfe_antenna_func.sdc \
 	    SPEF=$(if $(filter 6_final,$(ANTENNA_STAGE)),$(ANTENNA_RESULTS)/6_final.spef,placement) \
@@ -249,7 +249,7 @@ ECO_TOP = RXFE_ECO_INPUT=5_4_view RXFE_ECO_CLOCK_SLEW=0.15 RXFE_ECO_DRIVE_SLEW=0
   RXFE_ECO_CLOCK_TCL=$(TOP_FLOW)/clock_balance.tcl \
   RXFE_ECO_REROUTE_DRC=$(TOP_DIR)/reports/ihp-sg13g2/rxfe_top/base/5_route_drc.rpt
 $(TOP_DIR)/eco.done: $(TOP_DIR)/route.done $(ANTENNA_DIR)/final.done $(ANTENNA_DIR)/abstract.done \
-    $(addprefix $(TOP_FLOW)/,partition_view.tcl clock_balance.tcl) $(FLOW_ROOT)/flow/common/eco.tcl
+    $(addprefix $(TOP_FLOW)/,partition_view.tcl clock_balance.tcl) $(addprefix $(FLOW_ROOT)/flow/common/,eco.tcl rc_corners.tcl)
 	env RXFE_PARTITION_LEF=$(ANTENNA_RESULTS)/rxfe_antenna.lef RXFE_VIEW_IN=5_route_routed RXFE_VIEW_OUT=5_4_view \
 	  $(call orfs,rxfe_top,$(TOP_RTL)) run RUN_SCRIPT=$(TOP_FLOW)/partition_view.tcl RUN_LOG_NAME_STEM=5_4_partition_view
 	rm -f $(TOP_RESULTS)/5_5_eco_unrouted.odb
@@ -270,7 +270,7 @@ $(TOP_DIR)/final.done: $(TOP_DIR)/eco.done $(ANTENNA_DIR)/final.done $(TOP_FLOW)
 # Views of the top for chip integration, one corner a session
 abstract-top: $(TOP_DIR)/abstract.done
 
-$(TOP_DIR)/abstract.done: $(TOP_DIR)/final.done $(FLOW_ROOT)/flow/common/abstract.tcl
+$(TOP_DIR)/abstract.done: $(TOP_DIR)/final.done $(addprefix $(FLOW_ROOT)/flow/common/,abstract.tcl rc_corners.tcl)
 	for corner in slow fast typ; do \
 	  env DATABASE=$(TOP_RESULTS)/6_final.odb SDC=constraints/rxfe_top_func.sdc SPEF=$(TOP_RESULTS)/6_final.spef \
 	    $(call orfs,rxfe_top,$(TOP_RTL)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/abstract.tcl \

@@ -18,7 +18,8 @@ if {$::env(SPEF) eq "placement"} {
   # An early view from a stage before routing, for the top's floorplan only
   estimate_parasitics -placement
 } elseif {[file exists $::env(SPEF)]} {
-  read_spef $::env(SPEF)
+  source $::env(RXFE_FLOW_DIR)/common/rc_corners.tcl
+  read_spef [rc_corner_spef $::env(SPEF) $::env(CORNERS)]
 } else {
   utl::error FLW 930 "no parasitics at $::env(SPEF)"
 }

@@ -25,6 +25,8 @@ proc eco_setting {name default} {
 }
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+source $::env(RXFE_FLOW_DIR)/common/rc_corners.tcl
+
 set pre_tcl [eco_setting RXFE_ECO_PRE_TCL {}]
 if {$pre_tcl ne ""} { source $pre_tcl }
 
@@ -53,7 +55,9 @@ proc extract_routed {stem} {
     $net destroyParasitics
     $net setWireOrdered 0
   }
-  log_cmd read_spef $::env(RESULTS_DIR)/$stem.spef
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner [rc_corner_spef $::env(RESULTS_DIR)/$stem.spef $corner]
+  }
 }
 
 proc report_figures {when} {
