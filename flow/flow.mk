@@ -24,7 +24,7 @@ else
 endif
 
 # Scripts of the early stages; the ECO and view scripts have stages of their own
-COMMON_TCL := $(filter-out %/eco.tcl %/abstract.tcl %/rc_corners.tcl,$(wildcard $(FLOW_ROOT)/flow/common/*.tcl))
+COMMON_TCL := $(filter-out %/eco.tcl %/abstract.tcl %/rc_corners.tcl %/clock_chains.tcl,$(wildcard $(FLOW_ROOT)/flow/common/*.tcl))
 ANTENNA_DIR := $(FLOW_BUILD)/rxfe_antenna
 ANTENNA_RESULTS := $(ANTENNA_DIR)/results/ihp-sg13g2/rxfe_antenna/base
 ANTENNA_FLOW := $(FLOW_ROOT)/flow/rxfe_antenna
@@ -90,7 +90,8 @@ $(ANTENNA_DIR)/timing.txt: $(ANTENNA_DIR)/place.done $(FLOW_ROOT)/flow/common/re
 	  $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) run RUN_SCRIPT=$(FLOW_ROOT)/flow/common/report_timing.tcl RUN_LOG_NAME_STEM=timing
 	grep -E "^(wns|tns|hold)" $@
 
-$(ANTENNA_DIR)/cts.done: $(ANTENNA_DIR)/place.done $(ANTENNA_FLOW)/cts.tcl
+$(ANTENNA_DIR)/cts.done: $(ANTENNA_DIR)/place.done $(addprefix $(ANTENNA_FLOW)/,cts.tcl sram_clock.tcl) \
+    $(FLOW_ROOT)/flow/common/clock_chains.tcl
 	$(call timed,cts,rxfe_antenna) $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) do-cts
 	env DATABASE=$(ANTENNA_RESULTS)/4_cts.odb SDC=constraints/rxfe_antenna_func.sdc CLOCK_TREE_BUILT=1 \
 	  REPORT=$(ANTENNA_DIR)/cts_timing.txt $(call orfs,rxfe_antenna,$(ANTENNA_RTL)) run \
@@ -218,7 +219,8 @@ $(TOP_DIR)/place.done: $(TOP_DIR)/floorplan.done $(addprefix $(TOP_FLOW)/,pins.t
 	done
 	touch $@
 
-$(TOP_DIR)/cts.done: $(TOP_DIR)/place.done $(addprefix $(TOP_FLOW)/,clock_wire.tcl cts.tcl clock_balance.tcl)
+$(TOP_DIR)/cts.done: $(TOP_DIR)/place.done $(addprefix $(TOP_FLOW)/,clock_wire.tcl cts.tcl clock_balance.tcl) \
+    $(FLOW_ROOT)/flow/common/clock_chains.tcl
 	$(call timed,cts,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-cts
 	env DATABASE=$(TOP_RESULTS)/4_cts.odb SDC=constraints/rxfe_top_func.sdc CLOCK_TREE_BUILT=1 \
 	  REPORT=$(TOP_DIR)/cts_timing.txt $(call orfs,rxfe_top,$(TOP_RTL)) run \
@@ -249,7 +251,8 @@ ECO_TOP = RXFE_ECO_INPUT=5_4_view RXFE_ECO_CLOCK_SLEW=0.15 RXFE_ECO_DRIVE_SLEW=0
   RXFE_ECO_CLOCK_TCL=$(TOP_FLOW)/clock_balance.tcl \
   RXFE_ECO_REROUTE_DRC=$(TOP_DIR)/reports/ihp-sg13g2/rxfe_top/base/5_route_drc.rpt
 $(TOP_DIR)/eco.done: $(TOP_DIR)/route.done $(ANTENNA_DIR)/final.done $(ANTENNA_DIR)/abstract.done \
-    $(addprefix $(TOP_FLOW)/,partition_view.tcl clock_balance.tcl) $(addprefix $(FLOW_ROOT)/flow/common/,eco.tcl rc_corners.tcl)
+    $(addprefix $(TOP_FLOW)/,partition_view.tcl clock_balance.tcl) \
+    $(addprefix $(FLOW_ROOT)/flow/common/,eco.tcl rc_corners.tcl clock_chains.tcl)
 	env RXFE_PARTITION_LEF=$(ANTENNA_RESULTS)/rxfe_antenna.lef RXFE_VIEW_IN=5_route_routed RXFE_VIEW_OUT=5_4_view \
 	  $(call orfs,rxfe_top,$(TOP_RTL)) run RUN_SCRIPT=$(TOP_FLOW)/partition_view.tcl RUN_LOG_NAME_STEM=5_4_partition_view
 	rm -f $(TOP_RESULTS)/5_5_eco_unrouted.odb

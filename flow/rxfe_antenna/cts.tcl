@@ -6,6 +6,9 @@ set ::clock_tree_built 1
 read_sdc $::env(RXFE_SDC)
 estimate_parasitics -placement
 
+source $::env(RXFE_FLOW_DIR)/rxfe_antenna/setup.tcl
+source $::env(RXFE_FLOW_DIR)/rxfe_antenna/sram_clock.tcl
+
 repair_timing_helper
 detailed_placement
 global_connect
