@@ -44,16 +44,23 @@ early: place-antenna
 ci: model-test check-cases bench coverage mutants fourstate fourstate-bad place-antenna check-floorplan \
     check-floorplan-bad early
 
-# Layout pictures for the README and the run records
-image-antenna: final-antenna
-	$${PYTHON_EXE:-python3} scripts/layout_image.py build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/6_final.def \
-	  doc/img/rxfe_antenna_routed.png --width 480
+# Layout pictures for the README
+# They are drawn from the routed databases as they stand and start no flow
+# stage. The partition's fences are taken from its global placement log.
+ANTENNA_ROUTED := build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/6_final.odb
+ANTENNA_FENCE_LOG := build/flow/rxfe_antenna/logs/ihp-sg13g2/rxfe_antenna/base/3_1_place_gp_skip_io.log
+TOP_ROUTED := build/flow/rxfe_top/results/ihp-sg13g2/rxfe_top/base/6_final.odb
 
-# Layout picture of the routed top
-image-top: final-top
-	$${PYTHON_EXE:-python3} scripts/layout_image.py build/flow/rxfe_top/results/ihp-sg13g2/rxfe_top/base/6_final.def \
-	  doc/img/rxfe_top_routed.png \
-	  --lef build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/rxfe_antenna.lef --width 960
+image-antenna: $(ANTENNA_ROUTED) $(ANTENNA_FENCE_LOG)
+	mkdir -p build/images
+	$(OPENROAD) -python -no_splash -exit scripts/layout_cells.py $(ANTENNA_ROUTED) build/images/rxfe_antenna.npz
+	$${PYTHON_EXE:-python3} scripts/layout_image.py build/images/rxfe_antenna.npz doc/img/rxfe_antenna_routed.png \
+	  --fences $(ANTENNA_FENCE_LOG)
+
+image-top: $(TOP_ROUTED) $(ANTENNA_ROUTED)
+	mkdir -p build/images
+	$(OPENROAD) -python -no_splash -exit scripts/layout_cells.py $(TOP_ROUTED) build/images/rxfe_top.npz --partition $(ANTENNA_ROUTED)
+	$${PYTHON_EXE:-python3} scripts/layout_image.py build/images/rxfe_top.npz doc/img/rxfe_top_routed.png --font-size 3
 
 # Both levels from a clean checkout to GDS, the sign-off command on each,
 # partition first, and the project's own checks
@@ -64,18 +71,39 @@ signoff: final-antenna abstract-antenna final-top
 
 own-checks: check-floorplan check-floorplan-bad scan-sim-antenna scan-sim-top fourstate flat-timing irem-antenna irem-top
 
-# Hand-off views of both levels
+# Hand-off views of both levels, from the final databases (scripts/handoff.sh),
+# checked against each other by scripts/handoff_check.py
 HANDOFF := build/handoff
-handoff: final-antenna abstract-antenna final-top abstract-top
-	mkdir -p $(HANDOFF)/rxfe_antenna $(HANDOFF)/rxfe_top
-	cd build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base && \
-	  cp 6_final.gds 6_final.v 6_final.spef 6_final.sdc rxfe_antenna.lef rxfe_antenna_slow.lib \
-	  rxfe_antenna_typ.lib rxfe_antenna_fast.lib $(CURDIR)/$(HANDOFF)/rxfe_antenna/
-	cd build/flow/rxfe_top/results/ihp-sg13g2/rxfe_top/base && \
-	  cp 6_final.gds 6_final.v 6_final.spef 6_final.sdc rxfe_top.lef rxfe_top_slow.lib rxfe_top_typ.lib \
-	  rxfe_top_fast.lib $(CURDIR)/$(HANDOFF)/rxfe_top/
-	cp constraints/*.sdc $(HANDOFF)/
-	ls -l $(HANDOFF)/*
+handoff: final-antenna final-top
+	HANDOFF_DIR=$(HANDOFF) scripts/handoff.sh
+
+# The check on two broken copies of the views must fail: a partition LEF with
+# a pin renamed, and a top LEF whose outline is 10 um narrower than the die.
+.PHONY: handoff-bad
+handoff-bad:
+	test -s $(HANDOFF)/rxfe_antenna/rxfe_antenna.lef -a -s $(HANDOFF)/rxfe_top/rxfe_top.lef || \
+	  { echo "handoff-bad: no hand-off views, run make handoff first"; exit 1; }
+	mkdir -p $(HANDOFF)/bad
+	sed -e 's/^\(  PIN\|  END\) iq_valid$$/\1 iq_valid_renamed/' $(HANDOFF)/rxfe_antenna/rxfe_antenna.lef \
+	  > $(HANDOFF)/bad/rxfe_antenna.lef
+	sed -e 's/^\(  SIZE\) 7160 /\1 7150 /' $(HANDOFF)/rxfe_top/rxfe_top.lef > $(HANDOFF)/bad/rxfe_top.lef
+	for check in "rxfe_antenna:^FAIL rxfe_antenna netlist ports: .*iq_valid_renamed" \
+	    "rxfe_top:^FAIL rxfe_top LEF outline: LEF 7150 x 1520"; do \
+	  block=$${check%%:*}; \
+	  line=$${check#*:}; \
+	  if $${PYTHON_EXE:-python3} scripts/handoff_check.py --handoff $(HANDOFF) --pdk $(PDK_ROOT) \
+	      --lef $$block=$(HANDOFF)/bad/$$block.lef > $(HANDOFF)/bad/$$block.log 2>&1; then \
+	    cat $(HANDOFF)/bad/$$block.log; \
+	    echo "handoff-bad: the broken $$block LEF passed"; \
+	    exit 1; \
+	  fi; \
+	  grep -E "^(FAIL|note)" $(HANDOFF)/bad/$$block.log; \
+	  if ! grep -Eq "$$line" $(HANDOFF)/bad/$$block.log; then \
+	    echo "handoff-bad: the broken $$block LEF failed for another reason"; \
+	    exit 1; \
+	  fi; \
+	done
+	@echo "handoff-bad: both broken LEFs caught"
 
 clean:
 	rm -rf build/*

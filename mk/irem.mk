@@ -2,14 +2,15 @@
 
 IR_EM_DIR ?= build/ir_em
 IR_EM_STAGE ?= 6_final
+IR_EM_THREADS ?= 2
 IR_EM_ANTENNA_POWER ?= build/signoff/irem-power-ant/report.json
 IR_EM_TOP_POWER ?= build/signoff/irem-power-top/report.json
-IR_EM = $(PYTHON) scripts/ir_em.py --stage $(IR_EM_STAGE)
+IR_EM = $(PYTHON) scripts/ir_em.py --stage $(IR_EM_STAGE) --threads $(IR_EM_THREADS)
 
-.PHONY: irem-antenna irem-top irem-bad irem-power-antenna irem-power-top
+.PHONY: irem-antenna irem-top irem-bad irem-bad-drop irem-bad-current irem-maps irem-power-antenna irem-power-top
 
-# Workload power of each level from the sign-off command. Without these
-# reports the check takes OpenSTA's power at its default activity.
+# Workload power of each level from the sign-off command. The check fails
+# without a report for the database that it reads.
 irem-power-antenna:
 	signoff run signoff/rxfe_antenna.toml -j 3 --only power --out $(dir $(IR_EM_ANTENNA_POWER))
 
@@ -29,11 +30,30 @@ $(IR_EM_DIR)/rxfe_antenna/summary.txt: build/flow/rxfe_antenna/results/ihp-sg13g
 	$(MAKE) --no-print-directory irem-antenna || true
 	test -s $@
 
-# The partition at 20 times peak power, which must fail on its drop
-irem-bad:
+# Drop maps of the last runs of both levels, for the run record
+irem-maps:
+	$(IR_EM) --level rxfe_antenna --out $(IR_EM_DIR)/rxfe_antenna --drop-map doc/img/rxfe_antenna_drop.png
+	$(IR_EM) --level rxfe_top --out $(IR_EM_DIR)/rxfe_top --drop-map doc/img/rxfe_top_drop.png
+
+# Bad inputs, each of which must fail
+irem-bad: irem-bad-drop irem-bad-current
+
+# The partition at 20 times peak power must fail on its drop
+irem-bad-drop:
 	mkdir -p $(IR_EM_DIR)
-	$(IR_EM) --level rxfe_antenna --power-report $(IR_EM_ANTENNA_POWER) --out $(IR_EM_DIR)/bad \
-	  --scale 20 > $(IR_EM_DIR)/bad.log 2>&1; \
-	status=$$?; cat $(IR_EM_DIR)/bad.log; \
+	$(IR_EM) --level rxfe_antenna --power-report $(IR_EM_ANTENNA_POWER) --out $(IR_EM_DIR)/bad-drop \
+	  --scale 20 > $(IR_EM_DIR)/bad-drop.log 2>&1; \
+	status=$$?; cat $(IR_EM_DIR)/bad-drop.log; \
 	if [ $$status -eq 0 ]; then echo "20 times peak power passed the check"; exit 1; fi; \
-	grep -q "^VDD .* FAIL" $(IR_EM_DIR)/bad/report.txt || { echo "no drop failure at 20 times peak power"; exit 1; }
+	grep -q "^VDD .* FAIL" $(IR_EM_DIR)/bad-drop/report.txt || { echo "no drop failure at 20 times peak power"; exit 1; }
+
+# The partition at 8 times peak power must fail on the current of a grid
+# layer, whether or not its drop fails too
+irem-bad-current:
+	mkdir -p $(IR_EM_DIR)
+	$(IR_EM) --level rxfe_antenna --power-report $(IR_EM_ANTENNA_POWER) --out $(IR_EM_DIR)/bad-current \
+	  --scale 8 > $(IR_EM_DIR)/bad-current.log 2>&1; \
+	status=$$?; cat $(IR_EM_DIR)/bad-current.log; \
+	if [ $$status -eq 0 ]; then echo "8 times peak power passed the check"; exit 1; fi; \
+	grep -q "^IR EM FAIL .* current" $(IR_EM_DIR)/bad-current/report.txt || \
+	  { echo "no current failure at 8 times peak power"; exit 1; }

@@ -33,10 +33,32 @@ if {![dict exists $share_pct $level]} {
 }
 set level_limit_pct [dict get $share_pct $level]
 
+# Current limits
+# From the SG13G2 Process Specification, section 2.15 (Maximum Current
+# Densities, 11 years at 105 C). A wire up to the narrow width has a fixed
+# limit in mA and a wider one a limit in mA per um of width. A via's limit is
+# in mA per cut. The technology LEF's DCCURRENTDENSITY is not used, because
+# its cut layers carry these per-cut figures in a field that LEF reads as mA
+# per um2 of cut, and it has no narrow-wire limits.
+set wire_limits [dict create \
+  Metal1    {minimum 0.16 narrow 0.36 narrow_ma 0.36 ma_per_um 1.0} \
+  Metal2    {minimum 0.20 narrow 0.30 narrow_ma 0.6 ma_per_um 2.0} \
+  Metal3    {minimum 0.20 narrow 0.30 narrow_ma 0.6 ma_per_um 2.0} \
+  Metal4    {minimum 0.20 narrow 0.30 narrow_ma 0.6 ma_per_um 2.0} \
+  Metal5    {minimum 0.20 narrow 0.30 narrow_ma 0.6 ma_per_um 2.0} \
+  TopMetal1 {minimum 0.0 narrow 0.0 narrow_ma 0.0 ma_per_um 15.0} \
+  TopMetal2 {minimum 0.0 narrow 0.0 narrow_ma 0.0 ma_per_um 16.0}]
+set cut_limits [dict create Cont 0.3 Via1 0.4 Via2 0.4 Via3 0.4 Via4 0.4 TopVia1 1.4 TopVia2 10.0]
+
+proc wire_limit {layer_name width} {
+  set limit [dict get $::wire_limits $layer_name]
+  if {$width <= [dict get $limit narrow]} { return [dict get $limit narrow_ma] }
+  return [expr {[dict get $limit ma_per_um] * $width}]
+}
+
 # Technology LEF
-# Resistance and DC current density by layer. The routing layers' limits are
-# in mA per um of width and the cut layers' in mA per um2 of cut area, as the
-# LEF defines them.
+# Resistance by layer, which the solver's via resistances are divided into
+# to count a via's cuts.
 set tech_lef [setting IR_EM_TECH_LEF]
 set lef_layers [dict create]
 set block_name ""
@@ -60,25 +82,11 @@ while {[gets $stream line] >= 0} {
     set block_name ""
     continue
   }
-  if {$block_kind eq "UNITS" && $keyword eq "CURRENT"} {
-    fail "tech LEF: UNITS gives a current unit, which this check does not convert: $line"
-  }
-  if {$block_kind ne "LAYER"} { continue }
-  switch -- $keyword {
-    RESISTANCE {
-      if {[lindex $words 1] eq "RPERSQ"} {
-        dict set lef_layers $block_name resistance [lindex $words 2]
-      } else {
-        dict set lef_layers $block_name resistance [string trimright [lindex $words 1] ";"]
-      }
-    }
-    DCCURRENTDENSITY {
-      if {[lindex $words 1] ne "AVERAGE" || ![string is double -strict [lindex $words 2]]} {
-        fail "tech LEF: DCCURRENTDENSITY of $block_name is not a single average value: $line"
-      } else {
-        dict set lef_layers $block_name dc_limit [lindex $words 2]
-      }
-    }
+  if {$block_kind ne "LAYER" || $keyword ne "RESISTANCE"} { continue }
+  if {[lindex $words 1] eq "RPERSQ"} {
+    dict set lef_layers $block_name resistance [lindex $words 2]
+  } else {
+    dict set lef_layers $block_name resistance [string trimright [lindex $words 1] ";"]
   }
 }
 close $stream
@@ -112,9 +120,8 @@ if {$unplaced > 0} {
 }
 
 # Power
-# From the sign-off run's power of each instance on the workload when the
-# wrapper found one, else from OpenSTA with its default activity. The
-# partitions at the top draw the power of their own level's run.
+# Each instance's power on the workload, from the sign-off command's power
+# run. The partitions at the top draw the power of their own level's run.
 set sdc [setting IR_EM_SDC]
 if {$sdc ne ""} { read_sdc $sdc }
 set spef [setting IR_EM_SPEF]
@@ -137,9 +144,12 @@ if {$partition_summary ne ""} {
 }
 
 set power_file [setting IR_EM_POWER_FILE]
+set power_source [setting IR_EM_POWER_SOURCE]
 set instance_power [dict create]
 set listed_power 0.0
-if {$power_file ne ""} {
+if {$power_file eq ""} {
+  fail "no workload power"
+} else {
   set stream [open $power_file]
   while {[gets $stream line] >= 0} {
     lassign $line name watts
@@ -147,9 +157,6 @@ if {$power_file ne ""} {
     set listed_power [expr {$listed_power + $watts}]
   }
   close $stream
-  set power_source [setting IR_EM_POWER_SOURCE]
-} else {
-  set power_source "OpenSTA, default activity"
 }
 
 # The solver adds the power given here to its own OpenSTA power of each
@@ -166,10 +173,8 @@ foreach inst [$block getInsts] {
   if {[dict exists $instance_power $listed_name]} {
     set watts [dict get $instance_power $listed_name]
     set matched_power [expr {$matched_power + $watts}]
-  } elseif {$power_file ne ""} {
-    set watts 0.0
   } else {
-    set watts $solver_power
+    set watts 0.0
   }
   set own_power [expr {$own_power + $watts}]
   if {[$master isBlock] && [$master getName] eq "rxfe_antenna"} {
@@ -194,7 +199,8 @@ if {$total_power <= 0.0} {
 # The net's own wires, and at the top the partitions' TopMetal1 supply pins,
 # which are the partitions' straps, are binned so that every wire piece of
 # the solution can be found on them. The other pieces lie in the pins of the
-# cells and SRAMs.
+# cells and SRAMs. The cuts of every via are counted by layer, to be held
+# against the solver's network.
 set bin_size [expr {50 * $dbu}]
 set box_count 0
 proc add_grid_box {net_name layer_name x1 y1 x2 y2} {
@@ -220,7 +226,7 @@ proc grid_boxes_at {net_name layer_name x y} {
   return $found
 }
 
-set cut_area [dict create]
+set database_cuts [dict create]
 foreach net_name [dict keys $rails] {
   set net [$block findNet $net_name]
   if {$net eq "NULL"} {
@@ -237,11 +243,8 @@ foreach net_name [dict keys $rails] {
       if {$via eq "NULL"} { set via [$box getTechVia] }
       foreach shape [$via getBoxes] {
         set layer [$shape getTechLayer]
-        if {[$layer getType] ne "CUT"} { continue }
-        set area [expr {double([$shape getDX]) * [$shape getDY] / ($dbu * $dbu)}]
-        set cut_name [$layer getName]
-        if {![dict exists $cut_area $cut_name] || $area < [dict get $cut_area $cut_name]} {
-          dict set cut_area $cut_name $area
+        if {[$layer getType] eq "CUT"} {
+          dict incr database_cuts "$net_name [$layer getName]"
         }
       }
     }
@@ -346,15 +349,28 @@ if {$level eq "rxfe_top"} {
 
 # Grid solution
 # For each rail, the drop at every instance pin, the current in every wire
-# and via, and the resistive network, whose via resistances give the cuts.
+# and via, and the resistive network. The solver gives a via of n cuts the
+# resistance of one cut over n, which is how the cuts of each via are found
+# again.
 proc node_key {name} {
   if {![regexp {^[A-Za-z]*Node_(.+)_(-?\d+)_(-?\d+)$} $name -> layer x y]} { return "" }
   return "$layer $x $y"
 }
 
+proc cut_between {layer_name0 layer_name1} {
+  set lower [$::tech findLayer $layer_name0]
+  set upper [$::tech findLayer $layer_name1]
+  if {$lower eq "NULL" || $upper eq "NULL"} { return "" }
+  if {[$lower getRoutingLevel] > [$upper getRoutingLevel]} {
+    lassign [list $upper $lower] lower upper
+  }
+  set cut [$lower getUpperLayer]
+  if {$cut eq "NULL" || [$cut getUpperLayer] ne $upper} { return "" }
+  return [$cut getName]
+}
+
 set worst_drop [dict create]
 set em [dict create]
-set per_cut_ratio [dict create]
 set pin_pieces 0
 set pin_current 0.0
 foreach net_name [dict keys $rails] {
@@ -405,7 +421,8 @@ foreach net_name [dict keys $rails] {
   dict set worst_drop $net_name [list $worst $where]
 
   # Vias of the network, and the source nodes under each tap
-  set via_resistance [dict create]
+  set via_cuts [dict create]
+  set network_cuts [dict create]
   set source_nodes {}
   set sink_current 0.0
   set stream [open $spice_file]
@@ -420,9 +437,20 @@ foreach net_name [dict keys $rails] {
           fail "$spice_file: unreadable line '$line'"
           break
         }
-        if {[lindex $key0 0] ne [lindex $key1 0]} {
-          dict set via_resistance "$key0 $key1" $ohm
+        if {[lindex $key0 0] eq [lindex $key1 0]} { continue }
+        set cut_name [cut_between [lindex $key0 0] [lindex $key1 0]]
+        if {$cut_name eq ""} {
+          fail "$spice_file: a via across more than one cut layer in '$line'"
+          break
         }
+        set cuts [expr {[dict get $lef_layers $cut_name resistance] / $ohm}]
+        if {abs($cuts - round($cuts)) > 0.01 * $cuts} {
+          fail "$spice_file: via of $ohm ohm on $cut_name is no whole number of cuts"
+          break
+        }
+        set cuts [expr {round($cuts)}]
+        dict set via_cuts "$key0 $key1" [list $cut_name $cuts]
+        dict incr network_cuts $cut_name $cuts
       }
       I* {
         set sink_current [expr {$sink_current + [lindex $line 4]}]
@@ -461,9 +489,22 @@ foreach net_name [dict keys $rails] {
   }
   lappend source_text "$net_name solved with [llength $source_nodes] source nodes"
 
-  # Current density of each grid wire and via. A wire's width is the drawn
-  # width of the grid shape under it, and a via's cuts follow from the
-  # resistance that the solver gave it.
+  # Cuts of the network against the database
+  set cut_names [dict keys $network_cuts]
+  dict for {key count} $database_cuts {
+    if {[lindex $key 0] eq $net_name} { lappend cut_names [lindex $key 1] }
+  }
+  foreach cut_name [lsort -unique $cut_names] {
+    set in_network [expr {[dict exists $network_cuts $cut_name] ? [dict get $network_cuts $cut_name] : 0}]
+    set in_database [expr {[dict exists $database_cuts "$net_name $cut_name"] ? \
+      [dict get $database_cuts "$net_name $cut_name"] : 0}]
+    if {$in_network != $in_database} {
+      fail "$net_name: the solver's network has $in_network $cut_name cuts, the database $in_database"
+    }
+  }
+
+  # Current of each grid wire and via against its limit. A wire's width is
+  # the drawn width of the grid shape under it.
   set stream [open $em_file]
   gets $stream header
   set segments 0
@@ -502,45 +543,39 @@ foreach net_name [dict keys $rails] {
         if {$width eq "" || $across < $width} { set width $across }
       }
       set width [expr {double($width) / $dbu}]
-      set density [expr {$milliamps / $width}]
+      if {![dict exists $wire_limits $layer_name]} {
+        fail "no current limit for $layer_name"
+        break
+      }
+      if {$width < [dict get $wire_limits $layer_name minimum]} {
+        fail [format "%s: a %.3f um wire at (%.2f, %.2f) is narrower than the limits cover" \
+          $layer_name $width $x0 $y0]
+        break
+      }
+      set limit [wire_limit $layer_name $width]
       set detail [format "%.2f um wide" $width]
     } else {
       set key0 "$layer0 $dbu_x0 $dbu_y0"
       set key1 "$layer1 $dbu_x1 $dbu_y1"
-      if {[dict exists $via_resistance "$key0 $key1"]} {
-        set ohm [dict get $via_resistance "$key0 $key1"]
-      } elseif {[dict exists $via_resistance "$key1 $key0"]} {
-        set ohm [dict get $via_resistance "$key1 $key0"]
+      if {[dict exists $via_cuts "$key0 $key1"]} {
+        lassign [dict get $via_cuts "$key0 $key1"] layer_name cuts
+      } elseif {[dict exists $via_cuts "$key1 $key0"]} {
+        lassign [dict get $via_cuts "$key1 $key0"] layer_name cuts
       } else {
         fail "$em_file: no via in the network for '$line'"
         break
       }
-      set lower [$tech findLayer $layer0]
-      if {[$lower getRoutingLevel] > [[$tech findLayer $layer1] getRoutingLevel]} {
-        set lower [$tech findLayer $layer1]
-      }
-      set layer_name [[$lower getUpperLayer] getName]
-      set cuts [expr {[dict get $lef_layers $layer_name resistance] / $ohm}]
-      if {abs($cuts - round($cuts)) > 0.01 * $cuts || ![dict exists $cut_area $layer_name]} {
-        fail "$em_file: via of $ohm ohm on $layer_name, no whole number of known cuts"
+      if {![dict exists $cut_limits $layer_name]} {
+        fail "no current limit for $layer_name"
         break
       }
-      set cuts [expr {round($cuts)}]
-      set density [expr {$milliamps / $cuts / [dict get $cut_area $layer_name]}]
-      set detail "$cuts cuts"
-      set per_cut [expr {$milliamps / $cuts / ($em_fraction * [dict get $lef_layers $layer_name dc_limit])}]
-      if {![dict exists $per_cut_ratio $layer_name] || $per_cut > [dict get $per_cut_ratio $layer_name]} {
-        dict set per_cut_ratio $layer_name $per_cut
-      }
+      set limit [expr {$cuts * [dict get $cut_limits $layer_name]}]
+      set detail [expr {$cuts == 1 ? "1 cut" : "$cuts cuts"}]
     }
-    if {![dict exists $lef_layers $layer_name dc_limit]} {
-      fail "tech LEF: no DCCURRENTDENSITY for $layer_name"
-      break
-    }
-    set ratio [expr {$density / ($em_fraction * [dict get $lef_layers $layer_name dc_limit])}]
+    set ratio [expr {$milliamps / ($em_fraction * $limit)}]
     if {![dict exists $em $layer_name] || $ratio > [lindex [dict get $em $layer_name] 0]} {
       set place [format "(%.2f, %.2f)" [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
-      dict set em $layer_name [list $ratio $density $net_name $place $detail]
+      dict set em $layer_name [list $ratio $milliamps [expr {$em_fraction * $limit}] $net_name $place $detail]
     }
     incr segments
   }
@@ -549,6 +584,20 @@ foreach net_name [dict keys $rails] {
     fail "$em_file holds no grid wire or via"
   }
 }
+
+# Outline for the drop map
+set stream [open $out/outline.txt w]
+set die [$block getDieArea]
+puts $stream [list die [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} { continue }
+  set box [$inst getBBox]
+  puts $stream [list macro [$inst getName] [$master getName] [expr {[$box xMin] / double($dbu)}] \
+    [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+close $stream
 
 # Report
 set report [open $out/report.txt w]
@@ -559,6 +608,8 @@ proc say {text} {
 
 say "IR drop and current density of $level ([file tail $database]) at $scale times peak power"
 say ""
+say "Database: $database"
+say "  sha256 [setting IR_EM_DATABASE_SHA256 unknown], written [clock format [file mtime $database] -format {%Y-%m-%d %H:%M:%S} -gmt 1] UTC"
 say [format "Power: %.2f mW from %s" [expr {$own_power * 1e3}] $power_source]
 if {$macro_count > 0} {
   say [format "  and %d partitions of %.2f mW each from %s" $macro_count [expr {$partition_power * 1e3}] \
@@ -572,12 +623,14 @@ foreach line $source_text { say "  $line" }
 say [format "Drop limit: %.1f%% of %.2f V (%.1f mV) a rail over both levels, %.2f%% for the partition and %.2f%% for the top" \
   $total_limit_pct $supply [expr {$total_limit_pct / 100 * $supply * 1e3}] \
   [dict get $share_pct rxfe_antenna] [dict get $share_pct rxfe_top]]
-say [format "Density limit: %.0f%% of the technology LEF's DCCURRENTDENSITY (mA/um for wires, mA/um2 for cuts)" \
+say [format "Current limit: %.0f%% of the SG13G2 Process Specification's maximum current (section 2.15)," \
   [expr {$em_fraction * 100}]]
+say "  in mA for narrow wires, mA per um for wider ones and mA per cut for vias"
 say ""
 
 say [format "%-6s %10s %8s %10s  %-7s %s" Rail "Drop (mV)" "(%)" "Limit (%)" Result "Worst pin"]
-set summary [dict create level $level database $database scale $scale power_w $total_power power_source $power_source]
+set summary [dict create level $level database $database database_sha256 [setting IR_EM_DATABASE_SHA256] \
+  scale $scale power_w $total_power power_source $power_source]
 foreach net_name [dict keys $rails] {
   if {![dict exists $worst_drop $net_name]} {
     say [format "%-6s %10s %8s %10.2f  %-7s" $net_name - - $level_limit_pct FAIL]
@@ -612,28 +665,20 @@ if {$partition_summary ne "" && [dict size $partition_result] > 0} {
   say ""
 }
 
-say [format "%-10s %-5s %12s %12s %7s  %-7s %s" Layer Rail Density Limit Ratio Result "Worst place"]
+say [format "%-10s %-5s %12s %14s %7s  %-7s %s" Layer Rail "Current (mA)" "70% limit (mA)" Ratio Result \
+  "Worst item"]
 foreach layer [$tech getLayers] {
   set layer_name [$layer getName]
   if {![dict exists $em $layer_name]} { continue }
-  lassign [dict get $em $layer_name] ratio density net_name place detail
-  set unit [expr {[$layer getType] eq "CUT" ? "mA/um2" : "mA/um"}]
-  set limit [expr {$em_fraction * [dict get $lef_layers $layer_name dc_limit]}]
+  lassign [dict get $em $layer_name] ratio milliamps limit net_name place detail
   set result [expr {$ratio <= 1.0 ? "PASS" : "FAIL"}]
-  if {$result eq "FAIL"} { lappend failures "$layer_name density" }
-  say [format "%-10s %-5s %12s %12s %6.1f%%  %-7s %s, %s" $layer_name $net_name \
-    [format "%.4f %s" $density $unit] [format "%.3f %s" $limit $unit] [expr {$ratio * 100}] $result $place $detail]
+  if {$result eq "FAIL"} { lappend failures "$layer_name current" }
+  say [format "%-10s %-5s %12.4f %14.4f %6.1f%%  %-7s %s, %s" $layer_name $net_name $milliamps $limit \
+    [expr {$ratio * 100}] $result $place $detail]
+  dict set summary current_pct_$layer_name [expr {$ratio * 100}]
 }
 say ""
 
-# The kit's cut values look like currents per cut (TopVia2 allows 10 on a
-# 0.9 um cut), so that reading is shown beside the LEF's own, not judged.
-if {[dict size $per_cut_ratio] > 0} {
-  say "Note: read as mA per cut instead of mA/um2, the worst vias stand at"
-  dict for {layer_name ratio} $per_cut_ratio {
-    say [format "  %-10s %6.1f%% of 70%% of the limit" $layer_name [expr {$ratio * 100}]]
-  }
-}
 if {$level eq "rxfe_antenna"} {
   say "Note: the TopMetal1 pins are the sources here, so their current is judged at the top."
 }
