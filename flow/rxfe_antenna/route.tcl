@@ -14,12 +14,12 @@ foreach layer {Metal4 Metal5 TopMetal1} {
   set_global_routing_layer_adjustment $layer 0.15
 }
 
-# TopMetal1 stays open over the SRAMs, whose obstructions stop at Metal4:
-# with it closed as well, the filterbank's nets from one side of the even
-# 64x64 to the other ran up to 1.5 mm round the column (-9.5 ns). Metal5 over
-# them is closed to signals once the SRAMs stand in their column
-# (sram_routing.tcl); at the floorplan, where this is read first, they are
-# not placed yet.
+# Metal5 and TopMetal1 stay open over the SRAMs, whose obstructions stop at
+# Metal4. With both closed, the filterbank's nets from one side of the even
+# 64x64 to the other ran up to 1.5 mm round the column (-9.5 ns), and with
+# Metal5 alone closed detailed routing fell behind (sram_routing.tcl). The
+# Metal4 strip at the even 64x64 needs the SRAMs placed, which at the
+# floorplan, where this is read first, they are not yet.
 if {[[find_sram even] isPlaced]} {
   source $::env(RXFE_FLOW_DIR)/rxfe_antenna/sram_routing.tcl
 }

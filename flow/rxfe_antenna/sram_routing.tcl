@@ -1,11 +1,11 @@
 # Routing obstructions over the SRAM column of the antenna partition
 #
-# Metal5 over each SRAM: the SRAMs' own obstructions stop at Metal4, and the
-# grid runs Metal5 straps across them (pdn.tcl). Left open, Metal5 there
-# took the router's wrong-way jogs, which shorted to those straps and which
-# the ECO then had to route again. Signals cross the column on TopMetal1
-# (north-south), and the partition has no pins on its west edge, so no
-# signal needs Metal5 over an SRAM.
+# Metal5 stays open over the SRAMs. Closed to signals (obstructions over
+# each SRAM, so that crossing nets jog off the column), detailed routing of
+# the partition stood at 227 violations at its 11th iteration, 136 of them
+# TopMetal1 spacing and 62 TopMetal1 shorts, against 95 with Metal5 open, and
+# was stopped (runs/partition_route.rst). The few wrong-way Metal5 jogs that
+# short to the straps with it open are routed again by the ECO.
 #
 # Metal4 along the north edge of the even 64x64: nets that cross it on
 # TopMetal1 drop to Metal4 at that edge, which has no signal pins, and the
@@ -13,8 +13,8 @@
 # (spacing 0.21 um) after 64 iterations. A strip of 0.3 um keeps them off.
 #
 # Sourced before global routing (from route.tcl, once the SRAMs are placed)
-# and by the ECO; an obstruction that the database already holds is not
-# made again.
+# and by the ECO. An obstruction that the database already holds is not made
+# again.
 
 source $::env(RXFE_FLOW_DIR)/rxfe_antenna/setup.tcl
 
@@ -34,15 +34,6 @@ proc rxfe_obstruct {layer_name xlo ylo xhi yhi why} {
   }
   odb::dbObstruction_create $block $layer $xlo $ylo $xhi $yhi
   utl::info FLW 996 "$layer_name obstruction: $why"
-}
-
-foreach role {reorder odd even} {
-  set inst [find_sram $role]
-  if {![$inst isPlaced]} {
-    utl::error FLW 997 "[$inst getName] is not placed; the SRAM obstructions need the column"
-  }
-  set box [$inst getBBox]
-  rxfe_obstruct Metal5 [$box xMin] [$box yMin] [$box xMax] [$box yMax] "over [$inst getName]"
 }
 
 set box [[find_sram even] getBBox]
