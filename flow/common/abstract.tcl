@@ -27,6 +27,18 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set corner $::env(CORNERS)
+
+# Mean clock insertion at the registers
+# The view gives only the earliest and the latest register (min and max
+# clock tree path), and the top aims its own registers at the mean.
+source $::env(RXFE_FLOW_DIR)/common/clock_chains.tcl
+lassign [rxfe_clock_sinks [[[ord::get_db_block] findBTerm clk] getNet]] registers macros
+set arrivals [lmap iterm $registers { rxfe_clock_arrival [rxfe_iterm_pin $iterm] }]
+set stream [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.clock w]
+puts $stream [format "clk registers %d mean %.4f min %.4f max %.4f" [llength $arrivals] \
+  [rxfe_mean $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+close $stream
+
 set lib $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 write_timing_model -scene $corner -library_name $::env(DESIGN_NAME)_$corner $lib
 if {$corner eq "slow"} {

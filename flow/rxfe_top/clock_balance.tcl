@@ -2,8 +2,9 @@
 #
 # Every flop of clk, at either level, is aimed at one insertion target: the
 # mean arrival at the partitions' flops, which is the arrival at each
-# partition's clk pin plus the partition's own insertion from its timing view
-# (max_clock_tree_path). The tree builder reads that insertion and balances
+# partition's clk pin plus the mean insertion at the partition's registers
+# (written with its views). The tree builder reads the view's insertion
+# (max_clock_tree_path, the latest register) and balances
 # the top's registers and clock gates against it with chains of delay
 # buffers, but its own latency estimate left the top's registers 0.7 to
 # 1.0 ns later than the partitions' flops after routing, which set the hold
@@ -25,12 +26,14 @@ proc rxfe_clock_estimate {} {
   if {$::rxfe_clock_estimate} { estimate_parasitics -placement }
 }
 
-# Partition insertion from its slow view
-set view [open $::env(RXFE_PARTITION_VIEW)]
-set text [read $view]
-close $view
-if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> insertion]} {
-  utl::error FLW 941 "no max_clock_tree_path on clk in $::env(RXFE_PARTITION_VIEW)"
+# Partition insertion, the mean over its registers at slow, written beside
+# its slow view by the abstract stage
+set clock_file [file rootname $::env(RXFE_PARTITION_VIEW)].clock
+set stream [open $clock_file]
+set text [read $stream]
+close $stream
+if {![regexp {^clk registers \d+ mean ([0-9.]+) } $text -> insertion]} {
+  utl::error FLW 941 "no mean clock insertion in $clock_file"
 }
 
 proc rxfe_clock_report {label insertion} {
