@@ -2,13 +2,18 @@
 
 FLAT_DIR ?= build/flat
 FLAT_JOBS ?= 3
+FLAT_TOP_RUN ?= build/signoff/rxfe_top
+FLAT_ANTENNA_RUN ?= build/signoff/rxfe_antenna
 FLAT_RUNS := $(foreach mode,func shift mbist,$(foreach corner,slow fast,$(FLAT_DIR)/$(mode)_$(corner).status))
-FLAT_STA = sta -no_splash -threads 1 -exit scripts/flat_timing.tcl
+FLAT_STA = env FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_ANTENNA_RUN=$(FLAT_ANTENNA_RUN) \
+  sta -no_splash -threads 1 -exit scripts/flat_timing.tcl
 
 .PHONY: flat-timing flat-timing-bad check-floorplan-top check-floorplan-top-bad flat-force
 
-# Flat timing, one session a mode and corner. TOP_NETLIST, TOP_SPEF,
-# ANTENNA_NETLIST and ANTENNA_SPEF replace the final views of the flow.
+# Flat timing, one session a mode and corner, on the netlists and SPEF that
+# each level's whole sign-off run exported from its final database.
+# FLAT_TOP_RUN and FLAT_ANTENNA_RUN name other runs, and TOP_NETLIST,
+# TOP_SPEF, ANTENNA_NETLIST and ANTENNA_SPEF replace single files.
 # Each status file keeps its session's exit code, so that every session runs
 # before the summary judges them.
 flat-timing:
