@@ -243,12 +243,14 @@ $(TOP_DIR)/route.done: $(TOP_DIR)/cts.done $(addprefix $(TOP_FLOW)/,route.tcl an
 # abstract (5_4_view.odb), the delay chains of the clock tree are cut to the
 # partitions' insertion on the extracted tree (clock_balance.tcl), then the
 # same ECO as the partition's. One antenna round left four nets over the
-# ratio, so it gets three like the partition. It writes 5_route.odb for the
-# final stage.
+# ratio, so it gets three like the partition. Its setup repair aims at
+# 0.2 ns: on the first balanced top it reached +0.013 ns on its own estimate
+# of the rerouted nets and -0.185 ns on the extraction after routing, in the
+# GSM power accumulators. It writes 5_route.odb for the final stage.
 eco-top: $(TOP_DIR)/eco.done
 
 ECO_TOP = RXFE_ECO_INPUT=5_4_view RXFE_ECO_CLOCK_SLEW=0.15 RXFE_ECO_DRIVE_SLEW=0.5 RXFE_ECO_SLEW_MARGIN=40 MAX_REPAIR_ANTENNAS_ITER_DRT=3 \
-  RXFE_ECO_CLOCK_TCL=$(TOP_FLOW)/clock_balance.tcl \
+  RXFE_ECO_CLOCK_TCL=$(TOP_FLOW)/clock_balance.tcl SETUP_SLACK_MARGIN=0.2 \
   RXFE_ECO_REROUTE_DRC=$(TOP_DIR)/reports/ihp-sg13g2/rxfe_top/base/5_route_drc.rpt
 $(TOP_DIR)/eco.done: $(TOP_DIR)/route.done $(ANTENNA_DIR)/final.done $(ANTENNA_DIR)/abstract.done \
     $(addprefix $(TOP_FLOW)/,partition_view.tcl clock_balance.tcl) \
