@@ -120,11 +120,10 @@ $(ANTENNA_DIR)/route.done: $(ANTENNA_DIR)/cts.done $(addprefix $(ANTENNA_FLOW)/,
 # cells legalized, the touched nets routed again, antenna rounds and fill
 # (flow/README.rst). It writes 5_route.odb for the final stage.
 # The nets that the routing stage left in violation are routed again, with
-# a Metal4 keep-out at the SRAM edge where those were. Setup is repaired to
-# 0.1 ns: at 0 the partition ended at -0.020 ns after routing.
+# a Metal4 keep-out at the SRAM edge where those were.
 eco-antenna: $(ANTENNA_DIR)/eco.done
 
-ECO_ANTENNA = RXFE_ECO_CLOCK_FANOUT=8 RXFE_ECO_DRIVE_SLEW=0.5 MAX_REPAIR_ANTENNAS_ITER_DRT=3 SETUP_SLACK_MARGIN=0.1 \
+ECO_ANTENNA = RXFE_ECO_CLOCK_FANOUT=8 RXFE_ECO_DRIVE_SLEW=0.5 MAX_REPAIR_ANTENNAS_ITER_DRT=3 \
   RXFE_ECO_REROUTE_DRC=$(ANTENNA_DIR)/reports/ihp-sg13g2/rxfe_antenna/base/5_route_drc.rpt \
   RXFE_ECO_PRE_TCL=$(ANTENNA_FLOW)/sram_routing.tcl
 $(ANTENNA_DIR)/eco.done: $(ANTENNA_DIR)/route.done $(addprefix $(FLOW_ROOT)/flow/common/,eco.tcl rc_corners.tcl) $(ANTENNA_FLOW)/sram_routing.tcl
