@@ -252,14 +252,22 @@ eco-top: $(TOP_DIR)/eco.done
 ECO_TOP = RXFE_ECO_INPUT=5_4_view RXFE_ECO_CLOCK_SLEW=0.15 RXFE_ECO_DRIVE_SLEW=0.5 RXFE_ECO_SLEW_MARGIN=40 MAX_REPAIR_ANTENNAS_ITER_DRT=3 \
   RXFE_ECO_CLOCK_TCL=$(TOP_FLOW)/clock_balance.tcl SETUP_SLACK_MARGIN=0.2 \
   RXFE_ECO_REROUTE_DRC=$(TOP_DIR)/reports/ihp-sg13g2/rxfe_top/base/5_route_drc.rpt
+# A second pass on the first one's result, on a fresh extraction, mends what
+# its repair missed: the first balanced top ended at -0.034 ns on four GSM
+# accumulator endpoints, which its repair had put at +0.208 ns on placement
+# estimates of the rerouted nets and of the cut clock nets.
+ECO2_TOP = RXFE_ECO_INPUT=5_route RXFE_ECO_STEM=5_6_eco RXFE_ECO_DRIVE_SLEW=0.5 RXFE_ECO_SLEW_MARGIN=40 \
+  MAX_REPAIR_ANTENNAS_ITER_DRT=3 SETUP_SLACK_MARGIN=0.1
 $(TOP_DIR)/eco.done: $(TOP_DIR)/route.done $(ANTENNA_DIR)/final.done $(ANTENNA_DIR)/abstract.done \
     $(addprefix $(TOP_FLOW)/,partition_view.tcl clock_balance.tcl) \
     $(addprefix $(FLOW_ROOT)/flow/common/,eco.tcl rc_corners.tcl clock_chains.tcl)
 	env RXFE_PARTITION_LEF=$(ANTENNA_RESULTS)/rxfe_antenna.lef RXFE_VIEW_IN=5_route_routed RXFE_VIEW_OUT=5_4_view \
 	  $(call orfs,rxfe_top,$(TOP_RTL)) run RUN_SCRIPT=$(TOP_FLOW)/partition_view.tcl RUN_LOG_NAME_STEM=5_4_partition_view
-	rm -f $(TOP_RESULTS)/5_5_eco_unrouted.odb
+	rm -f $(TOP_RESULTS)/5_5_eco_unrouted.odb $(TOP_RESULTS)/5_6_eco_unrouted.odb
 	$(call timed,eco,rxfe_top) env $(ECO_TOP) $(call orfs,rxfe_top,$(TOP_RTL)) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
+	$(call timed,eco2,rxfe_top) env $(ECO2_TOP) $(call orfs,rxfe_top,$(TOP_RTL)) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_6_eco
 	touch $@
 
 # The top's GDS takes in the partition's, so it follows the partition's final

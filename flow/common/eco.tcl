@@ -15,6 +15,7 @@
 #   RXFE_ECO_CLOCK_TCL     a script of the block's own that edits the clock
 #                          tree, sourced on the extracted parasitics
 #   RXFE_ECO_SLEW_MARGIN, RXFE_ECO_CAP_MARGIN  repair margins (%)
+#   RXFE_ECO_STEM          name of its extractions and reports (5_5_eco)
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_input [expr {[info exists ::env(RXFE_ECO_INPUT)] ? $::env(RXFE_ECO_INPUT) : "5_route_routed"}]
@@ -25,6 +26,7 @@ proc eco_setting {name default} {
 }
 source $::env(FASTROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
+set stem [eco_setting RXFE_ECO_STEM 5_5_eco]
 source $::env(RXFE_FLOW_DIR)/common/rc_corners.tcl
 
 set pre_tcl [eco_setting RXFE_ECO_PRE_TCL {}]
@@ -72,7 +74,7 @@ proc report_figures {when} {
     [sta::max_capacitance_violation_count] capacitance violations"
 }
 
-extract_routed 5_5_eco_before
+extract_routed ${stem}_before
 
 # The port budgets count from the mean clock arrival at the registers, so the
 # constraints are read again on the extracted tree.
@@ -342,7 +344,7 @@ log_cmd global_route -end_incremental
 # Detailed routing
 # The layers come from set_routing_layers in the global-route settings; this
 # router refuses -bottom_routing_layer and -top_routing_layer (DRT-0509).
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt \
+set route_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -save_guide_updates -verbose 1]
 
 # A pin of an untouched cell can lose its access to a moved neighbour
@@ -380,11 +382,11 @@ while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT
   log_cmd detailed_route {*}$route_args
   incr antenna_rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_5_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
 # Open nets
 # The database is kept for a look at them, and the stage stops.
 if {![design_is_routed -verbose]} {
-  orfs_write_db $::env(RESULTS_DIR)/5_5_eco_unrouted.odb
+  orfs_write_db $::env(RESULTS_DIR)/${stem}_unrouted.odb
   error "Design has unrouted nets."
 }
 
@@ -398,5 +400,5 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
 # Timing after
-extract_routed 5_5_eco_after
+extract_routed ${stem}_after
 report_figures after
