@@ -69,7 +69,8 @@ signoff: final-antenna abstract-antenna final-top
 	signoff run signoff/rxfe_top.toml -j $(JOBS) --out build/signoff/rxfe_top
 	$(MAKE) own-checks
 
-own-checks: check-floorplan check-floorplan-bad scan-sim-antenna scan-sim-top fourstate flat-timing irem-antenna irem-top
+own-checks: check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad scan-sim-antenna scan-sim-top \
+    fourstate flat-timing irem-antenna irem-top bist-gate
 
 # Hand-off views of both levels, from the final databases (scripts/handoff.sh),
 # checked against each other by scripts/handoff_check.py

@@ -3,19 +3,22 @@
 IR_EM_DIR ?= build/ir_em
 IR_EM_STAGE ?= 6_final
 IR_EM_THREADS ?= 2
-IR_EM_ANTENNA_POWER ?= build/signoff/irem-power-ant/report.json
-IR_EM_TOP_POWER ?= build/signoff/irem-power-top/report.json
+IR_EM_ANTENNA_POWER ?= build/signoff/rxfe_antenna/report.json
+IR_EM_TOP_POWER ?= build/signoff/rxfe_top/report.json
 IR_EM = $(PYTHON) scripts/ir_em.py --stage $(IR_EM_STAGE) --threads $(IR_EM_THREADS)
 
 .PHONY: irem-antenna irem-top irem-bad irem-bad-drop irem-bad-current irem-maps irem-power-antenna irem-power-top
 
-# Workload power of each level from the sign-off command. The check fails
-# without a report for the database that it reads.
+# Workload power of each level from the sign-off command. The check reads
+# the whole runs of make signoff by default, and fails without a report for
+# the database that it reads. These targets give a power report on its own
+# (pass it as IR_EM_ANTENNA_POWER or IR_EM_TOP_POWER); each has its own
+# folder, because a run empties the folder that it writes.
 irem-power-antenna:
-	signoff run signoff/rxfe_antenna.toml -j 3 --only power --out $(dir $(IR_EM_ANTENNA_POWER))
+	signoff run signoff/rxfe_antenna.toml -j 3 --only power --out build/signoff/irem-power-ant
 
 irem-power-top:
-	signoff run signoff/rxfe_top.toml -j 3 --only power --out $(dir $(IR_EM_TOP_POWER))
+	signoff run signoff/rxfe_top.toml -j 3 --only power --out build/signoff/irem-power-top
 
 irem-antenna:
 	$(IR_EM) --level rxfe_antenna --power-report $(IR_EM_ANTENNA_POWER) --out $(IR_EM_DIR)/rxfe_antenna
