@@ -7,7 +7,7 @@ IR_EM_ANTENNA_POWER ?= build/signoff/rxfe_antenna/report.json
 IR_EM_TOP_POWER ?= build/signoff/rxfe_top/report.json
 IR_EM = $(PYTHON) scripts/ir_em.py --stage $(IR_EM_STAGE) --threads $(IR_EM_THREADS)
 
-.PHONY: irem-antenna irem-top irem-bad irem-bad-drop irem-bad-current irem-maps irem-power-antenna irem-power-top
+.PHONY: irem-antenna irem-top irem-bad irem-bad-drop irem-bad-current irem-bad-via irem-maps irem-power-antenna irem-power-top
 
 # Workload power of each level from the sign-off command. The check reads
 # the whole runs of make signoff by default, and fails without a report for
@@ -39,7 +39,7 @@ irem-maps:
 	$(IR_EM) --level rxfe_top --out $(IR_EM_DIR)/rxfe_top --drop-map doc/img/rxfe_top_drop.png
 
 # Bad inputs, each of which must fail
-irem-bad: irem-bad-drop irem-bad-current
+irem-bad: irem-bad-drop irem-bad-current irem-bad-via
 
 # The partition at 20 times peak power must fail on its drop
 irem-bad-drop:
@@ -60,3 +60,14 @@ irem-bad-current:
 	if [ $$status -eq 0 ]; then echo "8 times peak power passed the check"; exit 1; fi; \
 	grep -q "^IR EM FAIL .* current" $(IR_EM_DIR)/bad-current/report.txt || \
 	  { echo "no current failure at 8 times peak power"; exit 1; }
+
+# The partition must fail on a single Via1 cut that feeds its busiest VDD
+# rail alone, whatever else fails with it
+irem-bad-via:
+	mkdir -p $(IR_EM_DIR)
+	$(IR_EM) --level rxfe_antenna --power-report $(IR_EM_ANTENNA_POWER) --out $(IR_EM_DIR)/bad-via \
+	  --break single_cut_via > $(IR_EM_DIR)/bad-via.log 2>&1; \
+	status=$$?; cat $(IR_EM_DIR)/bad-via.log; \
+	if [ $$status -eq 0 ]; then echo "a rail on one Via1 cut passed the check"; exit 1; fi; \
+	grep -q "^Via1 .* FAIL .*, 1 cut$$" $(IR_EM_DIR)/bad-via/report.txt || \
+	  { echo "no Via1 failure on one cut"; exit 1; }

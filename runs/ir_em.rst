@@ -181,8 +181,8 @@ verdict                                 FAIL          PASS
 Bad inputs
 ----------
 
-``make irem-bad`` runs the partition twice and passes only when both runs
-fail. At 20 times peak power it fails on the drop (1.158% VDD and 1.098% VSS
+``make irem-bad`` runs the partition three times and passes only when every
+run fails. At 20 times peak power it fails on the drop (1.158% VDD and 1.098% VSS
 against 0.75%) and also on Metal1 current (481.5%). At 8 times peak power the
 drop still passes (0.463% and 0.439%), and it fails on current alone:
 
@@ -191,6 +191,20 @@ drop still passes (0.463% and 0.439%), and it fails on current alone:
     Metal1     VSS         0.5931         0.3080  192.6%  FAIL    (339.90, 684.18), 0.44 um wide
     Via1       VDD         0.3078         1.4000   22.0%  PASS    (451.03, 695.52), 5 cuts
     IR EM FAIL rxfe_antenna: Metal1 current
+
+The third run, ``make irem-bad-via`` at 1.25 times peak power (05:07 UTC on
+2026-12-24, main at d427a5b, same database and power report), leaves the
+VDD rail with the most load (y = 695.52 um, 0.515 mA) with one Via1 cut in
+memory, and the via branch failed for the first time:
+
+::
+
+    Via1       VDD         0.5150         0.2800  183.9%  FAIL    (551.83, 695.52), 1 cut
+    IR EM FAIL rxfe_antenna: VDD drop; Via1 current
+
+The drop failed with it (2.420%), and on this grid it always will, because a
+Via1 cut at its limit of 0.28 mA drops 5.6 mV across its 20 ohm, and the rest
+of its stack more than the 3.4 mV left of the partition's 9 mV.
 
 Not checked
 -----------

@@ -269,6 +269,8 @@ def main():
     parser.add_argument("--partition-summary", type=Path)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--break", dest="fault", choices=["single_cut_via"],
+                        help="plant a fault in the grid in memory, as a bad input that must fail")
     parser.add_argument("--drop-map", type=Path, metavar="PNG",
                         help="draw the drop map of the run in --out instead of running")
     args = parser.parse_args()
@@ -304,6 +306,7 @@ def main():
         "IR_EM_TECH_LEF": str(flow / "lef/sg13g2_tech.lef"),
         "IR_EM_LIBERTY": " ".join(str(path) for path in liberty),
         "IR_EM_SDC": str(results / f"{args.stage}.sdc"),
+        "IR_EM_BREAK": args.fault or "",
     })
     spef = results / f"{args.stage}.spef"
     if spef.exists():

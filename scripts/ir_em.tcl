@@ -195,6 +195,115 @@ if {$total_power <= 0.0} {
   fail "total power is zero"
 }
 
+# Planted fault
+# A bad input for the via limits, made in memory and never written back. The
+# Metal1 VDD rail with the most load loses all its Via1 arrays but the one
+# nearest the middle of its load, which keeps a single cut. One cut fails
+# above 0.28 mA, which no single via stack of this grid carries, but a whole
+# rail can.
+set fault [setting IR_EM_BREAK]
+set fault_text ""
+if {$fault ni {"" single_cut_via}} {
+  fail "unknown fault '$fault'"
+}
+if {$fault eq "single_cut_via"} {
+  set vdd [$block findNet VDD]
+
+  # Rails by their centre line
+  set rails_at [dict create]
+  foreach swire [$vdd getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "Metal1"} {
+        dict lappend rails_at [expr {[$box yMin] + [$box yMax]}] $box
+      }
+    }
+  }
+
+  # Load of each rail at its cells' supply pins
+  set rail_load [dict create]
+  set rail_points [dict create]
+  foreach iterm [$vdd getITerms] {
+    set name [string map {\\ {}} [[$iterm getInst] getName]]
+    if {![dict exists $instance_power $name]} { continue }
+    set watts [dict get $instance_power $name]
+    foreach geometry [$iterm getGeometries] {
+      lassign $geometry layer rect
+      set key [expr {[$rect yMin] + [$rect yMax]}]
+      if {[$layer getName] ne "Metal1" || ![dict exists $rails_at $key]} { continue }
+      set x [expr {([$rect xMin] + [$rect xMax]) / 2}]
+      foreach box [dict get $rails_at $key] {
+        if {$x < [$box xMin] || $x > [$box xMax]} { continue }
+        if {![dict exists $rail_load $box]} { dict set rail_load $box 0.0 }
+        dict set rail_load $box [expr {[dict get $rail_load $box] + $watts}]
+        dict lappend rail_points $box [list $x $watts]
+      }
+      break
+    }
+  }
+  set rail ""
+  dict for {box load} $rail_load {
+    if {$rail eq "" || $load > [dict get $rail_load $rail]} { set rail $box }
+  }
+
+  # A single-cut Via1 of the technology
+  set single_cut ""
+  foreach via [$tech getVias] {
+    if {[[$via getBottomLayer] getName] ne "Metal1" || [[$via getTopLayer] getName] ne "Metal2"} { continue }
+    set cuts 0
+    foreach shape [$via getBoxes] {
+      if {[[$shape getTechLayer] getType] eq "CUT"} { incr cuts }
+    }
+    if {$cuts == 1} {
+      set single_cut $via
+      break
+    }
+  }
+
+  # Via1 arrays on the rail
+  set arrays {}
+  if {$rail ne ""} {
+    foreach swire [$vdd getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} { continue }
+        set via [$box getBlockVia]
+        if {$via eq "NULL"} { set via [$box getTechVia] }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[[$via getBottomLayer] getName] eq "Metal1" && $x >= [$rail xMin] && $x <= [$rail xMax] &&
+            $y >= [$rail yMin] && $y <= [$rail yMax]} {
+          lappend arrays [list $x $y $box]
+        }
+      }
+    }
+  }
+
+  if {[llength $arrays] == 0 || $single_cut eq ""} {
+    fail "the fault single_cut_via can't be planted"
+  } else {
+    # Array nearest the middle of the rail's load
+    set half [expr {[dict get $rail_load $rail] / 2}]
+    set sum 0.0
+    foreach point [lsort -integer -index 0 [dict get $rail_points $rail]] {
+      lassign $point middle watts
+      set sum [expr {$sum + $watts}]
+      if {$sum >= $half} { break }
+    }
+    set kept [lindex $arrays 0]
+    foreach array $arrays {
+      if {abs([lindex $array 0] - $middle) < abs([lindex $kept 0] - $middle)} { set kept $array }
+    }
+
+    lassign $kept x y box
+    set swire [$box getSWire]
+    set shape_type [$box getWireShapeType]
+    foreach array $arrays { odb::dbSBox_destroy [lindex $array 2] }
+    odb::dbSBox_create $swire $single_cut $x $y $shape_type
+    set fault_text [format "the VDD rail at y = %.2f um (%.3f mA) keeps one Via1 cut at (%.2f, %.2f) um of %d Via1 arrays" \
+      [expr {$y / double($dbu)}] [expr {[dict get $rail_load $rail] * $scale / $supply * 1e3}] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $arrays]]
+  }
+}
+
 # Grid shapes
 # The net's own wires, and at the top the partitions' TopMetal1 supply pins,
 # which are the partitions' straps, are binned so that every wire piece of
@@ -610,6 +719,9 @@ say "IR drop and current density of $level ([file tail $database]) at $scale tim
 say ""
 say "Database: $database"
 say "  sha256 [setting IR_EM_DATABASE_SHA256 unknown], written [clock format [file mtime $database] -format {%Y-%m-%d %H:%M:%S} -gmt 1] UTC"
+if {$fault_text ne ""} {
+  say "Planted fault, in memory only: $fault_text"
+}
 say [format "Power: %.2f mW from %s" [expr {$own_power * 1e3}] $power_source]
 if {$macro_count > 0} {
   say [format "  and %d partitions of %.2f mW each from %s" $macro_count [expr {$partition_power * 1e3}] \
@@ -630,7 +742,7 @@ say ""
 
 say [format "%-6s %10s %8s %10s  %-7s %s" Rail "Drop (mV)" "(%)" "Limit (%)" Result "Worst pin"]
 set summary [dict create level $level database $database database_sha256 [setting IR_EM_DATABASE_SHA256] \
-  scale $scale power_w $total_power power_source $power_source]
+  scale $scale power_w $total_power power_source $power_source fault $fault]
 foreach net_name [dict keys $rails] {
   if {![dict exists $worst_drop $net_name]} {
     say [format "%-6s %10s %8s %10.2f  %-7s" $net_name - - $level_limit_pct FAIL]
