@@ -258,16 +258,25 @@ ECO_TOP = RXFE_ECO_INPUT=5_4_view RXFE_ECO_CLOCK_SLEW=0.15 RXFE_ECO_DRIVE_SLEW=0
 # estimates of the rerouted nets and of the cut clock nets.
 ECO2_TOP = RXFE_ECO_INPUT=5_route RXFE_ECO_STEM=5_6_eco RXFE_ECO_DRIVE_SLEW=0.5 RXFE_ECO_SLEW_MARGIN=40 \
   MAX_REPAIR_ANTENNAS_ITER_DRT=3 SETUP_SLACK_MARGIN=0.1
+# A third pass gives the output ports under 0.2 ns of hold at the fast
+# corner a delay cell: read flat, their budgets count from a mean clock
+# arrival that takes in the partitions' registers, 0.12 ns later than the
+# top's own at fast, and the top after its second pass missed hold there by
+# 0.032 ns (runs/flat_timing.rst).
+ECO3_TOP = RXFE_ECO_INPUT=5_route RXFE_ECO_STEM=5_7_eco RXFE_ECO_OUTPUT_HOLD=0.2 RXFE_ECO_SLEW_MARGIN=40 \
+  MAX_REPAIR_ANTENNAS_ITER_DRT=3
 $(TOP_DIR)/eco.done: $(TOP_DIR)/route.done $(ANTENNA_DIR)/final.done $(ANTENNA_DIR)/abstract.done \
     $(addprefix $(TOP_FLOW)/,partition_view.tcl clock_balance.tcl) \
     $(addprefix $(FLOW_ROOT)/flow/common/,eco.tcl rc_corners.tcl clock_chains.tcl)
 	env RXFE_PARTITION_LEF=$(ANTENNA_RESULTS)/rxfe_antenna.lef RXFE_VIEW_IN=5_route_routed RXFE_VIEW_OUT=5_4_view \
 	  $(call orfs,rxfe_top,$(TOP_RTL)) run RUN_SCRIPT=$(TOP_FLOW)/partition_view.tcl RUN_LOG_NAME_STEM=5_4_partition_view
-	rm -f $(TOP_RESULTS)/5_5_eco_unrouted.odb $(TOP_RESULTS)/5_6_eco_unrouted.odb
+	rm -f $(addprefix $(TOP_RESULTS)/,5_5_eco_unrouted.odb 5_6_eco_unrouted.odb 5_7_eco_unrouted.odb)
 	$(call timed,eco,rxfe_top) env $(ECO_TOP) $(call orfs,rxfe_top,$(TOP_RTL)) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_5_eco
 	$(call timed,eco2,rxfe_top) env $(ECO2_TOP) $(call orfs,rxfe_top,$(TOP_RTL)) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_6_eco
+	$(call timed,eco3,rxfe_top) env $(ECO3_TOP) $(call orfs,rxfe_top,$(TOP_RTL)) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_7_eco
 	touch $@
 
 # The top's GDS takes in the partition's, so it follows the partition's final

@@ -16,6 +16,8 @@
 #                          tree, sourced on the extracted parasitics
 #   RXFE_ECO_SLEW_MARGIN, RXFE_ECO_CAP_MARGIN  repair margins (%)
 #   RXFE_ECO_STEM          name of its extractions and reports (5_5_eco)
+#   RXFE_ECO_OUTPUT_HOLD   hold slack (ns, fast corner) under which an output
+#                          port gets a delay cell
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set eco_input [expr {[info exists ::env(RXFE_ECO_INPUT)] ? $::env(RXFE_ECO_INPUT) : "5_route_routed"}]
@@ -223,6 +225,39 @@ if {$clock_fanout > 0} {
     utl::info FLW 981 "[$net getName]: [llength $moved] of [llength $sinks] sinks to a copy of [$source getName]"
     incr split_buffers
   }
+}
+
+# Output ports with little hold at the fast corner
+# The port budgets count from the register nearest the mean clock arrival,
+# and in the chip's flat reading that mean takes in the partitions'
+# registers, which at the fast corner sit up to 0.19 ns after the top's. An
+# output path under RXFE_ECO_OUTPUT_HOLD (ns) of hold slack here gets a delay
+# cell in front of its port buffer.
+set output_hold [eco_setting RXFE_ECO_OUTPUT_HOLD {}]
+if {$output_hold ne ""} {
+  set ports {}
+  foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 100000 \
+      -endpoint_path_count 1 -slack_max $output_hold] {
+    set pin [$path_end pin]
+    if {[$pin is_top_level_port]} {
+      lappend ports [list [get_full_name $pin] [sta::time_sta_ui [$path_end slack]]]
+    }
+  }
+  foreach entry $ports {
+    lassign $entry port slack
+    set driver ""
+    foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      utl::error FLW 962 "no port buffer drives $port"
+    }
+    lassign [$driver getLocation] x y
+    insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins [$driver getName]/A] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name eco_hold_[$driver getName]
+    utl::info FLW 963 [format "delay cell ahead of %s, output hold %.3f ns at fast" $port $slack]
+  }
+  utl::info FLW 964 "[llength $ports] output ports delayed"
 }
 
 # Weak drivers on long routed nets: where routing took a net round a macro,
