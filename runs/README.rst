@@ -169,3 +169,35 @@ corner. Overflow and DRC are given once routing exists.
      - 0
      - 0 (main rules); LVS clean; 4 antenna nets
      - 394,046 (own cells); top_route.rst
+   * - partition, first closure run (SRAM output buffers, Metal5 closed over the SRAMs), 8 threads
+     - detailed routing, stopped at its 13th iteration
+     - -0.003 (global route)
+     - not recorded
+     - not judged
+     - 0
+     - 200 router violations, mostly TopMetal1 spacing and shorts
+     - not finished; closure.rst
+   * - partition, second closure run (Metal5 open, SRAM clock chains out), 6 threads
+     - GDS, whole sign-off run (SIGNOFF PASS)
+     - +0.044
+     - 0
+     - +0.034
+     - 0
+     - 0 kit markers, 0 router violations, LVS clean
+     - 983,944 (63.5%); closure.rst
+   * - top, first balanced clock tree, ECO on the partition of the landing before, 6 threads
+     - GDS, sign-off timing groups
+     - -0.185
+     - -2.97
+     - +0.022
+     - 0
+     - not run
+     - not recorded; closure.rst
+   * - top, balanced tree on the second closure partition, two ECO passes
+     - GDS, whole sign-off run
+     - +0.045
+     - 0
+     - +0.018
+     - 0
+     - TOP2_DRC
+     - TOP2_AREA; closure.rst

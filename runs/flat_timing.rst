@@ -192,3 +192,23 @@ checked with ``report_dcalc`` on five drivers (two partition outputs, the
 ``u_ant3`` clock pin, ``gsm_out_ready`` on both sides of the pin). The port
 budgets read flat were left as the constraints define them, so the check
 keeps failing on ``scan_in[32]`` even when every register path meets hold.
+
+Final top
+---------
+
+On the top with the balanced clock tree (``runs/closure.rst``) and the second
+closure partition, after the top's second ECO pass, flat timing passed setup
+and every register-to-register hold but missed hold by 0.032 ns at fast on
+the ``lte_tdata`` output ports (+0.088 ns in the top's own run). Read flat,
+their budgets count from the register nearest the mean arrival over all
+registers, and the partitions' registers sit 0.10 to 0.19 ns after the top's
+at fast. The top's third ECO pass delays the 80 output ports with under
+0.2 ns of hold, and then every mode passes at both corners (func setup
++0.045 ns at slow, hold +0.026 ns at fast; shift and mbist alike), with every
+loaded net annotated. The clock insertion means by level are 4.310 ns at the
+top's registers and 4.450 to 4.524 ns in the partitions at slow.
+
+::
+
+    func_slow: PASS flat func slow: setup WNS 0.045 TNS 0.000, hold WNS 0.134 TNS 0.000, unannotated loaded nets 0
+    func_fast: PASS flat func fast: setup WNS 2.662 TNS 0.000, hold WNS 0.026 TNS 0.000, unannotated loaded nets 0
