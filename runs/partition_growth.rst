@@ -513,3 +513,28 @@ buffer trees, and the second the load of every SRAM data output:
 
     openroad -python -exit -no_splash scripts/cell_growth.py
     DATABASE=<odb> PARASITICS=<global_routing|placement|spef> openroad -exit -no_splash scripts/sram_loads.tcl
+
+After the fixes
+---------------
+
+The second closure run of the partition (``runs/closure.rst``) took three of
+the proposals: a buffer at every SRAM output, the SRAMs' clock chains out
+after the tree, and the sign-off's corner scales in the ECO and the views.
+``scripts/cell_growth.py`` on its databases, against the run above:
+
+========================  ===============  ===============
+Kind (in ``6_final``)     Run above        Closure run
+========================  ===============  ===============
+hold cells                768              465
+clock delay buffers       116              95
+SRAM output buffers       0                192 (2,787 um2)
+ECO driver buffers        24               34
+antenna diodes            27               31
+all counted cells         54,120           53,858
+cell area (um2)           988,739          983,944
+========================  ===============  ===============
+
+The hold cells at the clock tree fell from 632 to 327 with the SRAM clocks
+earlier, and the SRAM outputs load at most 18.5 fF at slow in the sign-off,
+against 69.5 fF. The clock tree's 2,377 ``sg13g2_buf_16`` remain, because the
+buffer list with smaller leaf buffers has not been run.

@@ -4,8 +4,9 @@
 #   CLOCK_SDC=constraints/rxfe_top_func.sdc openroad -exit -no_splash scripts/clock_groups.tcl
 #
 # Port registers are the registers whose D pin a port reaches, or which
-# reach a port, through buffers and inverters only. A partition's flops are taken at its clock pin plus the
-# insertion of its view (max_clock_tree_path), as the top's timing sees them.
+# reach a port, through buffers and inverters only. A partition's registers
+# are taken at its clock pin plus the mean insertion at its registers, as the
+# clock balancing aims them.
 
 foreach library $::env(CLOCK_LIBS) { read_liberty $library }
 read_db $::env(CLOCK_DB)
@@ -46,17 +47,20 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Insertion of the partitions from their view
+# Insertion of the partitions: the mean over their registers, from the file
+# that the abstract stage writes beside each view
 set insertion ""
 foreach library $::env(CLOCK_LIBS) {
-  set stream [open $library]
+  set clock_file [file rootname $library].clock
+  if {![file exists $clock_file]} continue
+  set stream [open $clock_file]
   set text [read $stream]
   close $stream
-  if {[regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> value]} {
-    set insertion $value
+  if {![regexp {^clk registers \d+ mean ([0-9.]+) } $text -> insertion]} {
+    error "no mean clock insertion in $clock_file"
   }
 }
-if {$insertion eq ""} { error "no partition view with max_clock_tree_path among CLOCK_LIBS" }
+if {$insertion eq ""} { error "no partition view with its .clock file among CLOCK_LIBS" }
 
 lassign [rxfe_clock_sinks [[$block findBTerm clk] getNet]] registers partitions
 set groups {}
