@@ -534,7 +534,7 @@ all counted cells         54,120           53,858
 cell area (um2)           988,739          983,944
 ========================  ===============  ===============
 
-The hold cells at the clock tree fell from 632 to 327 with the SRAM clocks
-earlier, and the SRAM outputs load at most 18.5 fF at slow in the sign-off,
+On the same placement, the repair after the tree put in 327 hold cells with
+the SRAM clocks earlier, where it had put in 632 with them late, and the SRAM outputs load at most 18.5 fF at slow in the sign-off,
 against 69.5 fF. The clock tree's 2,377 ``sg13g2_buf_16`` remain, because the
 buffer list with smaller leaf buffers has not been run.
