@@ -44,6 +44,14 @@ orfs = env RXFE_RTL_FILES="$(2)" $(MAKE) --no-print-directory \
   WORK_HOME=$(FLOW_BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 timed = /usr/bin/time -f "$(1) %e s" -a -o $(FLOW_BUILD)/$(2)/times.txt
 
+# Threads of each stage, as the recorded runs used them. A stage's result
+# repeats exactly only at its own count; NUM_CORES on the command line
+# overrides them all.
+$(addprefix $(ANTENNA_DIR)/,synth.done floorplan.done place.done): NUM_CORES = 8
+$(addprefix $(ANTENNA_DIR)/,cts.done route.done eco.done final.done abstract.done): NUM_CORES = 6
+$(addprefix $(TOP_DIR)/,synth.done floorplan.done place.done cts.done route.done eco.done final.done \
+  abstract.done): NUM_CORES = 6
+
 .PHONY: synth-antenna floorplan-antenna place-antenna timing-antenna check-floorplan \
         check-floorplan-bad cts-antenna route-antenna eco-antenna final-antenna abstract-antenna synth-top timing-top floorplan-top place-top cts-top route-top eco-top final-top abstract-top flow-clean
 
