@@ -194,10 +194,18 @@ corner. Overflow and DRC are given once routing exists.
      - not run
      - not recorded; closure.rst
    * - top, balanced tree on the second closure partition, two ECO passes
-     - GDS, whole sign-off run
+     - GDS, sign-off timing groups; whole run stopped for the third pass
      - +0.045
      - 0
      - +0.018
      - 0
-     - TOP2_DRC
-     - TOP2_AREA; closure.rst
+     - not judged
+     - not recorded; flat fast hold -0.032 ns at the LTE output ports; closure.rst
+   * - top, balanced tree on the second closure partition, three ECO passes, 6 threads
+     - GDS, whole sign-off run with the kit's extra DRC rules (SIGNOFF PASS)
+     - +0.045
+     - 0
+     - +0.052
+     - 0
+     - 0 (main and extra rules, partitions as black boxes); LVS clean; 0 antenna nets
+     - 379,199 (own cells); closure.rst

@@ -166,8 +166,11 @@ second ECO pass             (not yet in the flow)             571 s, 80 nets rou
 third ECO pass              (not yet in the flow)             80 output ports delayed, 160 nets
                                                               routed again; after: +0.045 ns,
                                                               fast hold +0.052 ns
-sign-off timing groups      setup -0.185 ns (53 endpoints),   setup +0.045 ns, hold +0.018 ns,
-                            port skew 0.244 ns, hold met      port skew met, antenna met
+sign-off                    timing groups: setup -0.185 ns    whole run (-j 8, 54 minutes, the
+                            (53 endpoints), port skew         kit's extra DRC rules): SIGNOFF
+                            0.244 ns, hold met                PASS, 30 checks; setup +0.045 ns,
+                                                              hold +0.052 ns, clk port skew
+                                                              0.303 ns, 120.0 mW, drop 0.908%
 ==========================  ================================  ================================
 
 A third pass, added after the flat reading below, gives the output ports
@@ -220,6 +223,14 @@ mbist      +0.045, +0.134               +2.662, +0.026
 Clock insertion by level in that reading (slow, mean of early and late
 arrival): the top's registers 4.310 ns, the partitions' 4.450 to 4.524 ns, a
 spread of 0.21 ns where it was 0.99 ns.
+
+The current-density check (``make irem-top``) on the final top passes the
+drop (1.192% and 1.123% with the partition's) but not one Metal1 rail in the
+north corridor, which carries 0.310 mA at 1.25 times peak power against
+0.308 mA. The same rail was at 97.0% before the closure runs; the clock leaf
+buffer ``clkbuf_leaf_0_clk`` and nine wire buffers stand on it. It needs
+more via stacks or a strap in the corridor, or those cells set apart, and
+stays open.
 
 Not run: the density rules at both levels; a buffer list with smaller leaf
 buffers for the partition's tree (the largest item of its cell growth); a

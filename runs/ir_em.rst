@@ -215,3 +215,35 @@ pieces in the partition, at most 0.0711 mA, and 31,691 at the top, at most
 is judged only at the top, where they are part of the top's grid. The drop is static
 and at typical power, with no glitch power. The check has not run on any
 database built by the flow of 198d2c7 or later.
+
+Closure databases
+-----------------
+
+Rerun on the databases of the closure runs (``runs/closure.rst``), with the
+power of the two whole sign-off runs (partition 27.63 mW, top 120.0 mW in
+all), 2 threads:
+
+=====================  ===============  ===============
+Figure                 Partition        Top
+=====================  ===============  ===============
+drop, VDD              0.057%           1.135% (1.192% with the partition's)
+drop, VSS              0.077%           1.047% (1.123% with the partition's)
+worst Metal1 rail      22.1%            100.8% FAIL
+worst Via1 to Via4     3.2% (5 cuts)    9.9% (10 cuts)
+worst TopVia1          2.3%             7.0%
+worst TopMetal1        0.0%             43.4%
+worst TopVia2          none             20.4%
+worst TopMetal2        none             15.2%
+=====================  ===============  ===============
+
+::
+
+    Metal1     VDD         0.3104         0.3080  100.8%  FAIL    (3531.11, 1425.06), 0.44 um wide
+    IR EM FAIL rxfe_top: Metal1 current
+
+The failing rail lies in the north corridor, the same one that stood at
+97.0% before. Between its two via stacks stand the clock leaf buffer
+``clkbuf_leaf_0_clk`` (``sg13g2_buf_16``) and nine ``sg13g2_buf_8`` wire
+buffers. More via stacks or a strap in the corridor, or those cells set
+apart, would cure it. Both need the top rebuilt from its floorplan and have
+not been run, so ``irem-top`` stays open.
