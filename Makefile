@@ -5,7 +5,8 @@ PYTHON ?= python3
 JOBS ?= 8
 BLOCKS := rxfe_antenna rxfe_top
 
-.PHONY: all cases check-cases model-test bench coverage mutants own-checks early ci image-antenna image-top signoff handoff clean
+.PHONY: all cases check-cases model-test bench coverage mutants own-checks early ci image-antenna image-top signoff signoff-antenna \
+    signoff-top handoff clean
 
 all: ci
 
@@ -63,11 +64,19 @@ image-top: $(TOP_ROUTED) $(ANTENNA_ROUTED)
 	$${PYTHON_EXE:-python3} scripts/layout_image.py build/images/rxfe_top.npz doc/img/rxfe_top_routed.png --font-size 3
 
 # Both levels from a clean checkout to GDS, the sign-off command on each,
-# partition first, and the project's own checks
-signoff: final-antenna abstract-antenna final-top
-	signoff run signoff/rxfe_antenna.toml -j $(JOBS) --out build/signoff/rxfe_antenna
-	signoff run signoff/rxfe_top.toml -j $(JOBS) --out build/signoff/rxfe_top
+# partition first, and the project's own checks. Under make -j 2 the
+# partition's run overlaps the top's flow (6 threads and JOBS cores); each
+# flow stage keeps its pinned thread count either way. Both runs write their
+# figures to runs/signoff.csv.
+signoff: signoff-antenna signoff-top
 	$(MAKE) own-checks
+
+signoff-antenna: final-antenna abstract-antenna
+	signoff run signoff/rxfe_antenna.toml -j $(JOBS) --record --out build/signoff/rxfe_antenna
+
+# The top's levels check reads the partition's run
+signoff-top: final-top signoff-antenna
+	signoff run signoff/rxfe_top.toml -j $(JOBS) --record --out build/signoff/rxfe_top
 
 own-checks: check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad scan-sim-antenna scan-sim-top \
     fourstate flat-timing irem-antenna irem-top bist-gate

@@ -498,10 +498,12 @@ end on the south edge.
 
 The top's grid has TopMetal2 straps (12 um at a 40 um pitch, one rail in
 each 20 um) over the whole die, which reach the partitions' TopMetal1 supply
-pins, and TopMetal1 straps (4 um at a 25.2 um pitch) and Metal1 rails for its
+pins, and TopMetal1 straps (2 um at a 12.6 um pitch) and Metal1 rails for its
 own cells. The partitions obstruct TopMetal1, so current from a tap reaches a
 partition through TopMetal1 in the channels, the corridor and the side
-margins, and these straps are wider than the partition's own. VDD and VSS each enter at five TopMetal2 taps,
+margins, and these straps carry more metal than the partition's own. A Metal1
+rail reaches the grid only where it crosses a TopMetal1 strap of its net, so
+the strap pitch keeps each rail's run between two via stacks to 10.6 um. VDD and VSS each enter at five TopMetal2 taps,
 three on the north edge at one sixth, one half and five sixths of the width,
 and two on the south edge at one quarter and three quarters.
 
