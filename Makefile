@@ -69,7 +69,7 @@ image-top: $(TOP_ROUTED) $(ANTENNA_ROUTED)
 # flow stage keeps its pinned thread count either way. Both runs write their
 # figures to runs/signoff.csv.
 signoff: signoff-antenna signoff-top
-	$(MAKE) own-checks
+	$(MAKE) -j 1 own-checks
 
 signoff-antenna: final-antenna abstract-antenna
 	signoff run signoff/rxfe_antenna.toml -j $(JOBS) --record --out build/signoff/rxfe_antenna

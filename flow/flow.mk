@@ -39,7 +39,7 @@ TOP_FLOW_SDC := $(filter-out %_shift.sdc %_mbist.sdc,$(TOP_SDC))
 
 # One ORFS make per block. It must run from the repository root, where the
 # SDC files find the pieces that they source.
-orfs = env RXFE_RTL_FILES="$(2)" $(MAKE) --no-print-directory \
+orfs = env RXFE_RTL_FILES="$(2)" $(MAKE) -j 1 --no-print-directory \
   -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(FLOW_BUILD)/$(1) NUM_CORES=$(NUM_CORES)
 timed = /usr/bin/time -f "$(1) %e s" -a -o $(FLOW_BUILD)/$(2)/times.txt
