@@ -227,7 +227,7 @@ $(TOP_DIR)/place.done: $(TOP_DIR)/floorplan.done $(addprefix $(TOP_FLOW)/,pins.t
 	done
 	touch $@
 
-$(TOP_DIR)/cts.done: $(TOP_DIR)/place.done $(addprefix $(TOP_FLOW)/,clock_wire.tcl cts.tcl clock_balance.tcl) \
+$(TOP_DIR)/cts.done: $(TOP_DIR)/place.done $(addprefix $(TOP_FLOW)/,clock_wire.tcl cts.tcl clock_fanout.tcl clock_balance.tcl) \
     $(FLOW_ROOT)/flow/common/clock_chains.tcl
 	$(call timed,cts,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-cts
 	env DATABASE=$(TOP_RESULTS)/4_cts.odb SDC=constraints/rxfe_top_func.sdc CLOCK_TREE_BUILT=1 \

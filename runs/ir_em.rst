@@ -247,3 +247,47 @@ The failing rail lies in the north corridor, the same one that stood at
 buffers. More via stacks or a strap in the corridor, or those cells set
 apart, would cure it. Both need the top rebuilt from its floorplan and have
 not been run, so ``irem-top`` stays open.
+
+Top grid at half the TopMetal1 pitch
+------------------------------------
+
+A Metal1 rail of the top reaches the grid only where it crosses a TopMetal1
+strap of its net, so the current in a rail next to a via stack is the
+current of the cells on that side up to the middle of the run. With 4.0 um
+straps at 25.2 um the run between two stacks of one net is 21.2 um.
+``flow/rxfe_top/pdn.tcl`` now draws 2.0 um straps at 12.6 um: the same
+TopMetal1 metal, the same share of Metal2 to Metal5 under the stacks, and
+runs of 10.6 um. The top routes 1.25 mm of signal wire on TopMetal1 in all
+(read from the closure database's DEF), so the narrower gaps cost it next
+to nothing.
+
+Trial before the rebuild (07:30 UTC on 2026-12-24, main at 2763042, 2
+threads): ``scripts/grid_trial.tcl`` took the closure top's final database,
+left its placement, removed its signal wires and its supply wires and pins,
+and built the grid again, once with the old ``pdn.tcl`` and once with the
+new. ``scripts/ir_em.py`` then read each with the top run's power (120.0 mW)
+and parasitics. The old grid rebuilt in this way gives the closure figures
+to the digit, so the trial reads what the flow draws:
+
+=====================  ====================  ====================
+Figure                 Old grid, rebuilt     New grid
+=====================  ====================  ====================
+drop, VDD              1.135%                1.058%
+drop, VSS              1.047%                1.023%
+worst Metal1 rail      100.8% FAIL           75.0%
+worst Via1 to Via4     9.9% (10 cuts)        10.4% (5 cuts)
+worst TopVia1          7.0%                  14.9% (1 cut)
+worst TopMetal1        43.4% (4.00 um)       40.2% (2.00 um)
+worst TopVia2          20.4%                 19.8%
+worst TopMetal2        15.2%                 13.3%
+verdict                FAIL                  PASS
+=====================  ====================  ====================
+
+::
+
+    Metal1     VDD         0.2309         0.3080   75.0%  PASS    (3555.45, 1425.06), 0.44 um wide
+    IR EM PASS rxfe_top
+
+The worst rail is still the north corridor's under the same cells, now with
+a quarter of its limit left. The trial keeps the old placement; the figures
+of the rebuilt top are those of the release run.

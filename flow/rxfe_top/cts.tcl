@@ -4,6 +4,7 @@
 
 set ::clock_tree_built 1
 read_sdc $::env(RXFE_SDC)
+source $::env(RXFE_FLOW_DIR)/rxfe_top/clock_fanout.tcl
 estimate_parasitics -placement
 
 set ::rxfe_clock_estimate 1
