@@ -209,3 +209,27 @@ corner. Overflow and DRC are given once routing exists.
      - 0
      - 0 (main and extra rules, partitions as black boxes); LVS clean; 0 antenna nets
      - 379,199 (own cells); closure.rst
+   * - top preview 1: new TopMetal1 grid, on the closure partition, 6 threads
+     - GDS, sign-off timing groups (electrical FAIL: clock root fanout 16)
+     - +0.047
+     - 0
+     - +0.057
+     - 0
+     - not run
+     - not recorded; release.rst
+   * - top preview 2: clock fanout split, 6 threads
+     - GDS, whole sign-off run without record (30 passed, record failed against the closure's figures)
+     - +0.013
+     - 0
+     - +0.051
+     - 0
+     - 0 (main and extra rules); LVS clean
+     - 385,074; release.rst
+   * - release 1.0: ``make -j 2 signoff`` on a clean clone of c238671 (partition 8/6 threads, top 6, sign-off -j 8)
+     - GDS, whole sign-off runs of both levels and every own check (SIGNOFF PASS at both)
+     - +0.013 (top), +0.044 (partition)
+     - 0
+     - +0.051 (top), +0.034 (partition)
+     - 0
+     - 0 (main and extra rules); LVS clean; 0 antenna nets
+     - 385,074 (top's own cells), 983,944 (partition); release.rst

@@ -15,16 +15,16 @@ rxfe_antenna,timed_endpoints,65063
 rxfe_antenna,wire_length_um,2.4754e+06
 rxfe_top,bench_grid_cycles_per_sample,13.9881
 rxfe_top,bench_iq_cycles_per_sample,7.6497
-rxfe_top,cell_area_um2,379199
+rxfe_top,cell_area_um2,385074
 rxfe_top,core_area_um2,9.8457e+06
 rxfe_top,die_area_um2,1.08832e+07
-rxfe_top,excepted_endpoints,6016
+rxfe_top,excepted_endpoints,6012
 rxfe_top,exceptions,12
-rxfe_top,hold_slack_ns,0.052236
+rxfe_top,hold_slack_ns,0.050758
 rxfe_top,max_delays_ns,8.5
 rxfe_top,period_ns,8.51
-rxfe_top,power_mw,120.03
-rxfe_top,setup_slack_ns,0.045193
+rxfe_top,power_mw,120.465
+rxfe_top,setup_slack_ns,0.013003
 rxfe_top,synth_cells,13383
-rxfe_top,timed_endpoints,27580
-rxfe_top,wire_length_um,2.36462e+06
+rxfe_top,timed_endpoints,27578
+rxfe_top,wire_length_um,2.39453e+06
