@@ -6,7 +6,7 @@ JOBS ?= 8
 BLOCKS := rxfe_antenna rxfe_top
 
 .PHONY: all cases check-cases model-test bench coverage mutants own-checks early ci image-antenna image-top signoff signoff-antenna \
-    signoff-top handoff clean
+    signoff-top signoff-top-eco handoff clean
 
 all: ci
 
@@ -50,7 +50,7 @@ ci: model-test check-cases bench coverage mutants fourstate fourstate-bad place-
 # stage. The partition's fences are taken from its global placement log.
 ANTENNA_ROUTED := build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/6_final.odb
 ANTENNA_FENCE_LOG := build/flow/rxfe_antenna/logs/ihp-sg13g2/rxfe_antenna/base/3_1_place_gp_skip_io.log
-TOP_ROUTED := build/flow/rxfe_top/results/ihp-sg13g2/rxfe_top/base/6_final.odb
+TOP_ROUTED := build/eco/rxfe_top/results/ihp-sg13g2/rxfe_top/base/6_final.odb
 
 image-antenna: $(ANTENNA_ROUTED) $(ANTENNA_FENCE_LOG)
 	mkdir -p build/images
@@ -63,20 +63,27 @@ image-top: $(TOP_ROUTED) $(ANTENNA_ROUTED)
 	$(OPENROAD) -python -no_splash -exit scripts/layout_cells.py $(TOP_ROUTED) build/images/rxfe_top.npz --partition $(ANTENNA_ROUTED)
 	$${PYTHON_EXE:-python3} scripts/layout_image.py build/images/rxfe_top.npz doc/img/rxfe_top_routed.png --font-size 3
 
-# Both levels from a clean checkout to GDS, the sign-off command on each,
-# partition first, and the project's own checks. Under make -j 2 the
-# partition's run overlaps the top's flow (6 threads and JOBS cores); each
-# flow stage keeps its pinned thread count either way. Both runs write their
-# figures to runs/signoff.csv.
-signoff: signoff-antenna signoff-top
+# Both levels from a clean checkout to GDS, the top's metal-only ECO that
+# brings the core ring's supply taps to the outline edge (eco/README.rst),
+# the sign-off command on the partition and on the released top, partition
+# first, and the project's own checks on the released databases. Under
+# make -j 2 the partition's run overlaps the top's flow (6 threads and JOBS
+# cores); each flow stage keeps its pinned thread count either way. Both
+# runs write their figures to runs/signoff.csv.
+signoff: signoff-antenna signoff-top-eco
 	$(MAKE) -j 1 own-checks
 
 signoff-antenna: final-antenna abstract-antenna
 	signoff run signoff/rxfe_antenna.toml -j $(JOBS) --record --out build/signoff/rxfe_antenna
 
-# The top's levels check reads the partition's run
+# The top as the flow builds it (release 1.0), before the ECO. The levels
+# check reads the partition's run.
 signoff-top: final-top signoff-antenna
 	signoff run signoff/rxfe_top.toml -j $(JOBS) --record --out build/signoff/rxfe_top
+
+# The released top, after the ECO
+signoff-top-eco: eco-taps signoff-antenna
+	signoff run signoff/rxfe_top_eco.toml -j $(JOBS) --record --out build/signoff/rxfe_top_eco
 
 own-checks: check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad scan-sim-antenna scan-sim-top \
     fourstate flat-timing irem-antenna irem-top bist-gate
@@ -84,7 +91,7 @@ own-checks: check-floorplan check-floorplan-bad check-floorplan-top check-floorp
 # Hand-off views of both levels, from the final databases (scripts/handoff.sh),
 # checked against each other by scripts/handoff_check.py
 HANDOFF := build/handoff
-handoff: final-antenna final-top
+handoff: final-antenna eco-taps
 	HANDOFF_DIR=$(HANDOFF) scripts/handoff.sh
 
 # The check on two broken copies of the views must fail: a partition LEF with
@@ -120,3 +127,4 @@ clean:
 
 -include flow/flow.mk
 -include $(wildcard mk/*.mk)
+-include eco/eco.mk

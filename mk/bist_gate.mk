@@ -1,7 +1,7 @@
 # Memory BIST through the TAP on the routed netlists (Verilator)
 
 BIST_GATE_DIR ?= build/bist_gate
-BIST_GATE_TOP ?= build/flow/rxfe_top/results/ihp-sg13g2/rxfe_top/base/6_final.v
+BIST_GATE_TOP ?= build/eco/rxfe_top/results/ihp-sg13g2/rxfe_top/base/6_final.v
 BIST_GATE_PARTITION ?= build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/6_final.v
 
 # Antenna, SRAM, A_DOUT bit and stuck value of the faulted run

@@ -4,7 +4,11 @@ IR_EM_DIR ?= build/ir_em
 IR_EM_STAGE ?= 6_final
 IR_EM_THREADS ?= 2
 IR_EM_ANTENNA_POWER ?= build/signoff/rxfe_antenna/report.json
-IR_EM_TOP_POWER ?= build/signoff/rxfe_top/report.json
+IR_EM_TOP_POWER ?= build/signoff/rxfe_top_eco/report.json
+# The released top is the ECO's database, fed at the pins of its sign-off
+# configuration (eco/README.rst)
+IR_EM_TOP_RESULTS ?= build/eco/rxfe_top/results/ihp-sg13g2/rxfe_top/base
+IR_EM_TOP_CONFIG ?= signoff/rxfe_top_eco.toml
 IR_EM = $(PYTHON) scripts/ir_em.py --stage $(IR_EM_STAGE) --threads $(IR_EM_THREADS)
 
 .PHONY: irem-antenna irem-top irem-bad irem-bad-drop irem-bad-current irem-bad-via irem-maps irem-power-antenna irem-power-top
@@ -18,7 +22,7 @@ irem-power-antenna:
 	signoff run signoff/rxfe_antenna.toml -j 3 --only power --out build/signoff/irem-power-ant
 
 irem-power-top:
-	signoff run signoff/rxfe_top.toml -j 3 --only power --out build/signoff/irem-power-top
+	signoff run $(IR_EM_TOP_CONFIG) -j 3 --only power --out build/signoff/irem-power-top
 
 irem-antenna:
 	$(IR_EM) --level rxfe_antenna --power-report $(IR_EM_ANTENNA_POWER) --out $(IR_EM_DIR)/rxfe_antenna
@@ -26,7 +30,7 @@ irem-antenna:
 # The top adds its drop to the partition's, so it reads the partition's result
 irem-top: $(IR_EM_DIR)/rxfe_antenna/summary.txt
 	$(IR_EM) --level rxfe_top --power-report $(IR_EM_TOP_POWER) --out $(IR_EM_DIR)/rxfe_top \
-	  --partition-summary $(IR_EM_DIR)/rxfe_antenna/summary.txt
+	  --results $(IR_EM_TOP_RESULTS) --config $(IR_EM_TOP_CONFIG) --partition-summary $(IR_EM_DIR)/rxfe_antenna/summary.txt
 
 $(IR_EM_DIR)/rxfe_antenna/summary.txt: build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/$(IR_EM_STAGE).odb \
     $(wildcard $(IR_EM_ANTENNA_POWER))

@@ -3,7 +3,7 @@
 SCAN_DIR ?= build/scan
 SCAN_JOBS ?= 3
 SCAN_ANTENNA_NETLIST := build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/6_final.v
-SCAN_TOP_NETLIST := build/flow/rxfe_top/results/ihp-sg13g2/rxfe_top/base/6_final.v
+SCAN_TOP_NETLIST := build/eco/rxfe_top/results/ihp-sg13g2/rxfe_top/base/6_final.v
 
 # NETLIST names another netlist of the level, PARTITION the partition's for the top
 scan-sim-antenna scan-sim-antenna-bad: NETLIST ?= $(SCAN_ANTENNA_NETLIST)

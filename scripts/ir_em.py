@@ -269,6 +269,10 @@ def main():
     parser.add_argument("--partition-summary", type=Path)
     parser.add_argument("--out", type=Path, required=True)
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--results", type=Path,
+                        help="folder of the database (default: the level's flow results)")
+    parser.add_argument("--config", type=Path, default=ROOT / "signoff/rxfe_top.toml",
+                        help="sign-off configuration whose [power] sources feed the top")
     parser.add_argument("--break", dest="fault", choices=["single_cut_via"],
                         help="plant a fault in the grid in memory, as a bad input that must fail")
     parser.add_argument("--drop-map", type=Path, metavar="PNG",
@@ -281,7 +285,7 @@ def main():
         print("FAIL no sign-off power report given (--power-report)")
         return 1
 
-    results = results_dir(args.level)
+    results = args.results.resolve() if args.results else results_dir(args.level)
     database = results / f"{args.stage}.odb"
     if not database.exists():
         print(f"FAIL no database {database}")
@@ -334,7 +338,7 @@ def main():
             print("FAIL the top needs the partition's result (--partition-summary)")
             return 1
         environment["IR_EM_PARTITION_SUMMARY"] = str(args.partition_summary)
-        environment["IR_EM_TAPS"] = configured_taps(ROOT / "signoff/rxfe_top.toml")
+        environment["IR_EM_TAPS"] = configured_taps(args.config)
 
     command = ["openroad", "-exit", "-no_splash", "-threads", str(args.threads),
                str(ROOT / "scripts/ir_em.tcl")]

@@ -1,55 +1,10 @@
-# Top: sign-off configuration
-include = "signoff/rxfe_top.limits.toml"
-design = "designs/rxfe_top.json"
-
-# The flattened top (four partitions and their SRAMs on 10.9 mm2) takes its
-# DRC deck over an hour: every tool gets three times its time-out
-patience = 3
+# Top as the flow builds it (release 1.0): sign-off configuration
+include = ["signoff/rxfe_top.limits.toml", "signoff/rxfe_top_common.toml"]
 
 [files]
 synth = "build/flow/rxfe_top/results/ihp-sg13g2/rxfe_top/base/1_2_yosys.v"
 odb = "build/flow/rxfe_top/results/ihp-sg13g2/rxfe_top/base/6_final.odb"
 gds = "build/flow/rxfe_top/results/ihp-sg13g2/rxfe_top/base/6_final.gds"
-
-# Modes, each with its own constraints
-[[mode]]
-name = "func"
-sdc = ["constraints/rxfe_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/rxfe_top_shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/rxfe_top_mbist.sdc"]
-
-# SRAMs inside the partitions
-[[macro]]
-name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-
-# Antenna partition, hardened and placed four times
-[[macro]]
-name = "rxfe_antenna"
-lef = "build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/rxfe_antenna.lef"
-gds = "build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/6_final.gds"
-lib = { slow = "build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/rxfe_antenna_slow.lib", typical = "build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/rxfe_antenna_typ.lib", fast = "build/flow/rxfe_antenna/results/ihp-sg13g2/rxfe_antenna/base/rxfe_antenna_fast.lib" }
-
-# The kit's extra rules run too. With the partitions accepted as black boxes
-# the deck reads the top's own layout only, and the extra rules took 43
-# minutes there; on the flattened top they had not finished in 50.
-[decks]
-extra_rules = true
-
-# Scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after synthesis and the chains are stitched by location after global placement"
 
 # Supply taps of the chip's core ring: three on the north edge at one sixth,
 # one half and five sixths of the die's width, two on the south edge at one
@@ -60,40 +15,3 @@ sources.VDD = [["TopMetal2", 1193.3, 1450.48], ["TopMetal2", 3580.0, 1450.48], [
 sources.VSS = [["TopMetal2", 1193.3, 1430.48], ["TopMetal2", 3580.0, 1430.48], ["TopMetal2", 5966.7, 1430.48],
                ["TopMetal2", 1790.0, 70.48], ["TopMetal2", 5370.0, 70.48]]
 
-# Structure
-[[allow]]
-what = "constant_output"
-names = ["gsm_tdest[2]"]
-reason = "gsm_tdest carries the carrier index in three bits, and at CARRIERS = 3 the index runs from 0 to 2, so its top bit is always 0"
-
-[[allow]]
-what = "unread_input"
-names = ["paddr[0]", "paddr[1]", "penable"]
-reason = "registers are 32-bit words, so the byte offset of paddr is not decoded; the slave starts a transfer on psel in the setup phase and ends it with pready, so penable carries nothing that it needs"
-
-# Crossings
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_apb_slave.request", "u_control_regs.acknowledge", "u_mbist_controller.acknowledge", "u_mbist_controller.busy", "u_mbist_controller.done", "u_tap_user_register.request", "u_reset_pipeline.core_stage"]
-reason = "four-phase request and acknowledge between pclk, tck and clk, the BIST status levels into tck and the core-in-reset level into pclk and tck, each through a sync_bit"
-
-[[crossing]]
-scheme = "reset"
-modes = ["func", "mbist"]
-from = ["rst_n", "presetn", "trst_n"]
-reason = "each reset asserts asynchronously and is released through its own reset_sync; in shift the tester drives the resets as timed inputs"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_apb_slave.request_write", "u_apb_slave.request_wdata", "u_apb_slave.request_address"]
-reason = "the APB request's address, data and direction stay stable from the request's rise until its acknowledge, and control_regs takes them on the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_control_regs.response_rdata", "u_control_regs.response_error"]
-reason = "the response stays stable from the acknowledge's rise until the request falls, and apb_slave takes it on the synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-from = ["u_mbist_controller.fail"]
-reason = "the fail bits hold from BIST done until the next core reset, and the TAP user register reports them with the synchronized done bit, so software reads them only while they are stable"
