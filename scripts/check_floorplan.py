@@ -1,9 +1,16 @@
 """Placed antenna partition, or with --top the placed top, against its floorplan targets.
 
-Run inside OpenROAD: openroad -python -exit check_floorplan.py --database DB --config CONFIG [--top].
+With --supply-database, the top check also judges the supply pins of the
+released top (the database after the metal-only ECO of the supply taps)
+against the specification's taps and the [power] table of its sign-off
+configuration.
+
+Run inside OpenROAD: openroad -python -exit check_floorplan.py --database DB --config CONFIG
+[--top [--supply-database DB [--supply-signoff CONFIG]]].
 """
 
 import argparse
+import os
 import re
 import sys
 import tomllib
@@ -24,6 +31,13 @@ SRAMS = [
 PARTITIONS = ["u_ant0", "u_ant1", "u_ant2", "u_ant3"]
 APB_PORTS = {"pclk", "presetn", "paddr", "psel", "penable", "pwrite", "pwdata", "prdata", "pready", "pslverr"}
 TAP_PORTS = {"tck", "trst_n"}
+
+# Supply taps of the core ring by the specification: the edge and the
+# position along it as a fraction of the die width, the same for both rails
+SUPPLY_TAPS = [("north", 1, 6), ("north", 1, 2), ("north", 5, 6), ("south", 1, 4), ("south", 3, 4)]
+SUPPLY_NETS = {"VDD": "POWER", "VSS": "GROUND"}
+SUPPLY_LAYER = "TopMetal2"
+SUPPLY_FAULTS = {"vss_pin_behind_strap", "vdd_strap_over_vss_pin", "vss_stub_short"}
 
 
 def read_settings(path):
@@ -354,6 +368,334 @@ def check_top(block, settings, args, report):
                      f"{len(straps)} TopMetal2 straps" + (f"; {faults[0]}" if faults else ""))
 
 
+def read_power_sources(path, parents=()):
+    """[power] sources of a sign-off configuration and of the files that it includes, by net."""
+    if os.path.abspath(path) in parents:
+        raise ValueError(f"{path} includes itself")
+    with open(path, "rb") as file:
+        config = tomllib.load(file)
+    included = config.get("include", [])
+    tables = [(other, read_power_sources(other, (*parents, os.path.abspath(path))))
+              for other in ([included] if isinstance(included, str) else included)]
+    tables.append((path, config.get("power", {}).get("sources", {})))
+    sources = {}
+    for source, table in tables:
+        for net, points in table.items():
+            if net in sources and sources[net] != points:
+                raise ValueError(f"{source}: power.sources.{net} is already set, to other points, by an included file")
+            sources[net] = points
+    return sources
+
+
+def rect(box):
+    return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
+
+
+def meets(a, b):
+    """Rectangles that share area, an edge or a corner."""
+    return a[0] <= b[2] and a[2] >= b[0] and a[1] <= b[3] and a[3] >= b[1]
+
+
+def crosses(a, b):
+    """Rectangles that share area."""
+    return a[0] < b[2] and a[2] > b[0] and a[1] < b[3] and a[3] > b[1]
+
+
+def within(a, b):
+    return b[0] <= a[0] and a[2] <= b[2] and b[1] <= a[1] and a[3] <= b[3]
+
+
+def supply_metal(net):
+    """TopMetal2 shapes of a supply net's special wires: the wires, and the via enclosures on the layer."""
+    wires, vias = [], []
+    enclosures = {}
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if not box.isVia():
+                if box.getTechLayer().getName() == SUPPLY_LAYER:
+                    wires.append(rect(box))
+                continue
+            via = box.getBlockVia() or box.getTechVia()
+            if via.getName() not in enclosures:
+                enclosures[via.getName()] = [rect(shape) for shape in via.getBoxes()
+                                             if shape.getTechLayer() and shape.getTechLayer().getName() == SUPPLY_LAYER]
+            x, y = box.getViaXY()
+            vias.extend((x + a, y + b, x + c, y + d) for a, b, c, d in enclosures[via.getName()])
+    return wires, vias
+
+
+def supply_pins(block, name):
+    """Pins of a supply port, each as its shapes (layer name, rectangle)."""
+    bterm = block.findBTerm(name)
+    return [[(box.getTechLayer().getName() if box.getTechLayer() else "no layer", rect(box)) for box in bpin.getBoxes()]
+            for bpin in (bterm.getBPins() if bterm else [])]
+
+
+def north_vss_shape(block, fault):
+    """The westernmost north VSS pin shape, with its pin: (pin, box)."""
+    die = rect(block.getDieArea())
+    bterm = block.findBTerm("VSS")
+    north = sorted(((box.xMin(), index, bpin, box) for index, bpin in enumerate(bterm.getBPins() if bterm else [])
+                    for box in bpin.getBoxes() if box.yMax() == die[3]), key=lambda entry: entry[:2])
+    if not north:
+        sys.exit(f"cannot make the fault {fault}: no VSS pin shape at the north edge")
+    return north[0][2], north[0][3]
+
+
+def north_edge_strap(block, name, fault):
+    """The TopMetal2 strap of a net nearest the north edge, as the rectangle of its first piece."""
+    core = rect(block.getCoreArea())
+    net = block.findNet(name)
+    straps = [wire for wire in (supply_metal(net)[0] if net else []) if within(wire, core)]
+    if not straps:
+        sys.exit(f"cannot make the fault {fault}: no {name} {SUPPLY_LAYER} strap")
+    return max(straps, key=lambda wire: (wire[3], -wire[0]))
+
+
+def break_supply(block, fault, args):
+    """A deliberate fault in the released top's supply pins, made in memory, that the check must catch.
+
+    vss_pin_behind_strap: the westernmost north VSS pin shape goes back to
+    where 1.0 had its tap (the VSS point of the 1.0 sign-off configuration
+    nearest it), onto the VSS strap nearest the north edge: on the core side
+    of the VDD edge strap, away from the edge.
+
+    vdd_strap_over_vss_pin: a VDD TopMetal2 wire, as wide as the VDD edge
+    strap, lies across the westernmost north VSS pin shape at the north
+    edge, reaching one strap width past each side of the shape: a strap of
+    the other rail left in front of the pin.
+
+    vss_stub_short: the VSS stub under the westernmost north VSS pin shape
+    ends at the foot of the pin shape, above the VDD edge strap, so that it
+    no longer reaches the VSS strap below.
+    """
+    if fault not in SUPPLY_FAULTS:
+        sys.exit(f"unknown fault {fault}")
+    micron = block.getDbUnitsPerMicron()
+    die, core = rect(block.getDieArea()), rect(block.getCoreArea())
+    layer = block.getDataBase().getTech().findLayer(SUPPLY_LAYER)
+    bpin, box = north_vss_shape(block, fault)
+    shape = rect(box)
+
+    def span(piece):
+        return (f"x {piece[0] / micron:.2f} to {piece[2] / micron:.2f}, "
+                f"y {piece[1] / micron:.2f} to {piece[3] / micron:.2f} um")
+
+    if fault == "vdd_strap_over_vss_pin":
+        strap = north_edge_strap(block, "VDD", fault)
+        width = strap[3] - strap[1]
+        piece = (shape[0] - width, die[3] - width, shape[2] + width, die[3])
+        swire = odb.dbSWire_create(block.findNet("VDD"), "ROUTED")
+        odb.dbSBox_create(swire, layer, *piece, "STRIPE")
+        print(f"note: supply pins broken on purpose ({fault}): VDD {SUPPLY_LAYER} wire {span(piece)} "
+              f"across the VSS pin shape {span(shape)}")
+        return
+
+    if fault == "vss_stub_short":
+        edge_strap = north_edge_strap(block, "VDD", fault)
+        if shape[1] < edge_strap[3]:
+            sys.exit(f"cannot make the fault {fault}: the VSS pin shape {span(shape)} reaches down into "
+                     f"the VDD edge strap {span(edge_strap)}")
+        own = [wire for wire in supply_metal(block.findNet("VSS"))[0] if within(wire, core)]
+        stubs = [(swire, wire) for swire in block.findNet("VSS").getSWires() for wire in swire.getWires()
+                 if not wire.isVia() and wire.getTechLayer().getName() == SUPPLY_LAYER
+                 and within(shape, rect(wire)) and any(crosses(rect(wire), strap) for strap in own)]
+        if not stubs:
+            sys.exit(f"cannot make the fault {fault}: no VSS stub to a VSS strap under the VSS pin shape {span(shape)}")
+        for swire, wire in stubs:
+            before = rect(wire)
+            after = (before[0], shape[1], before[2], before[3])
+            kind = wire.getWireShapeType()
+            odb.dbSBox_destroy(wire)
+            odb.dbSBox_create(swire, layer, *after, kind)
+            print(f"note: supply pins broken on purpose ({fault}): VSS stub {span(before)} cut to {span(after)}, "
+                  f"above the VDD edge strap at y {edge_strap[1] / micron:.2f} to {edge_strap[3] / micron:.2f} um")
+        return
+
+    bterm = block.findBTerm("VSS")
+    moved = shape
+    centre = (moved[0] + moved[2]) / 2
+    taps = [tap for tap in read_power_sources(args.signoff).get("VSS", [])
+            if tap[2] * micron > (die[1] + die[3]) / 2]
+    if not taps:
+        sys.exit(f"cannot make the fault {fault}: no north VSS point in {args.signoff}")
+    tap = min(taps, key=lambda tap: abs(tap[1] * micron - centre))
+    x = round(tap[1] * micron)
+    straps = [wire for wire in supply_metal(block.findNet("VSS"))[0] if within(wire, core) and wire[0] <= x <= wire[2]]
+    if not straps:
+        sys.exit(f"cannot make the fault {fault}: no VSS strap at x {tap[1]}")
+    strap = max(straps, key=lambda wire: wire[3])
+    width = moved[2] - moved[0]
+    place = (x - width // 2, strap[1], x - width // 2 + width, strap[3])
+    # The pin is made again with the one shape moved
+    shapes = [(piece.getTechLayer(), rect(piece)) for piece in bpin.getBoxes()]
+    status = bpin.getPlacementStatus()
+    odb.dbBPin_destroy(bpin)
+    again = odb.dbBPin_create(bterm)
+    for piece_layer, piece in shapes:
+        odb.dbBox_create(again, piece_layer, *(place if piece == moved else piece))
+    again.setPlacementStatus(status)
+    print(f"note: supply pins broken on purpose ({fault}): VSS pin shape {span(moved)} moved to {span(place)}")
+
+
+def check_supply(block, args, report):
+    """Supply pins of the released top: ten taps of the core ring on TopMetal2 at the die edge."""
+    micron = block.getDbUnitsPerMicron()
+    die, core = rect(block.getDieArea()), rect(block.getCoreArea())
+    window = round(args.tap_window * micron)
+
+    def um(value):
+        return value / micron
+
+    def span(shape):
+        return f"x {um(shape[0]):.2f} to {um(shape[2]):.2f}, y {um(shape[1]):.2f} to {um(shape[3]):.2f}"
+
+    def edge(shape):
+        north, south = shape[3] == die[3], shape[1] == die[1]
+        return "north" if north and not south else "south" if south and not north else "none"
+
+    def other(name):
+        return next(rail for rail in SUPPLY_NETS if rail != name)
+
+    # Ports: five pins a rail, three at the north edge and two at the south,
+    # all on TopMetal2
+    wanted = {side: sum(tap[0] == side for tap in SUPPLY_TAPS) for side in ("north", "south")}
+    pins = {}
+    for name, use in SUPPLY_NETS.items():
+        bterm, net = block.findBTerm(name), block.findNet(name)
+        pins[name] = supply_pins(block, name)
+        if bterm is None or net is None or bterm.getNet() is None or bterm.getNet().getName() != name:
+            report.check(f"supply pins {name}", False, f"no port {name} on a net {name}")
+            continue
+        sides = {"north": 0, "south": 0, "elsewhere": 0}
+        layers = set()
+        faults = []
+        for bpin, shapes in zip(bterm.getBPins(), pins[name]):
+            edges = {edge(shape) for _, shape in shapes}
+            side = edges.pop() if len(edges) == 1 and "none" not in edges else "elsewhere"
+            sides[side] += 1
+            layers.update(layer for layer, _ in shapes)
+            if side == "elsewhere":
+                faults.append(f"a pin not at one edge, its first shape {span(shapes[0][1])}" if shapes
+                              else "a pin without shapes")
+            if bpin.getPlacementStatus() in ("NONE", "UNPLACED"):
+                faults.append(f"a pin {bpin.getPlacementStatus()}")
+        count = len(pins[name])
+        report.check(f"supply pins {name}",
+                     bterm.getSigType() == use and count == len(SUPPLY_TAPS) and sides["north"] == wanted["north"]
+                     and sides["south"] == wanted["south"] and layers == {SUPPLY_LAYER} and not faults,
+                     f"port of use {bterm.getSigType()} with {count} pins: {sides['north']} at the north edge, "
+                     f"{sides['south']} at the south, {sides['elsewhere']} elsewhere; "
+                     f"{sum(map(len, pins[name]))} shapes on {', '.join(sorted(layers)) or 'no layer'}; "
+                     f"plan {use}, {wanted['north']} north and {wanted['south']} south on {SUPPLY_LAYER}"
+                     + (f"; {faults[0]}" if faults else ""))
+
+    # Tap positions: one pin of each rail near each, every shape at the edge
+    for side, numerator, denominator in SUPPLY_TAPS:
+        x = die[0] + (die[2] - die[0]) * numerator / denominator
+        found, faults = [], []
+        for name in SUPPLY_NETS:
+            near = [shapes for shapes in pins[name]
+                    if shapes and all(x - window <= shape[0] and shape[2] <= x + window for _, shape in shapes)]
+            if len(near) != 1:
+                faults.append(f"{len(near)} {name} pins within {args.tap_window:.0f} um")
+                continue
+            found.append(f"{name} pin x " + " and ".join(f"{um(shape[0]):.2f} to {um(shape[2]):.2f}"
+                                                         for _, shape in near[0]))
+            faults.extend(f"{name} shape {span(shape)} does not touch the {side} edge"
+                          for _, shape in near[0] if edge(shape) != side)
+        report.check(f"supply tap {side} {numerator}/{denominator}", not faults,
+                     f"x {um(x):.2f} um: {', '.join(found) or 'no pin'}"
+                     + (f"; {'; '.join(faults)}" if faults else f", every shape at the {side} edge, "
+                        f"within {args.tap_window:.0f} um"))
+
+    # Clearance: no metal of the other rail between a pin shape and its edge,
+    # nor on the pin shape
+    metal = {}
+    for name in SUPPLY_NETS:
+        net = block.findNet(name)
+        metal[name] = supply_metal(net) if net else ([], [])
+    for name in SUPPLY_NETS:
+        rival = other(name)
+        theirs = (metal[rival][0] + metal[rival][1]
+                  + [shape for shapes in pins[rival] for layer, shape in shapes if layer == SUPPLY_LAYER])
+        behind, touched = [], []
+        count = 0
+        for shapes in pins[name]:
+            for layer, shape in shapes:
+                if layer != SUPPLY_LAYER:
+                    continue
+                count += 1
+                north = shape[1] + shape[3] > die[1] + die[3]
+                gap = (shape[0], shape[3], shape[2], die[3]) if north else (shape[0], die[1], shape[2], shape[1])
+                between = [piece for piece in theirs if crosses(gap, piece)]
+                if between:
+                    behind.append(f"{rival} {span(between[0])} between {name} shape {span(shape)} and the "
+                                  f"{'north' if north else 'south'} edge")
+                on = [piece for piece in theirs if meets(shape, piece)]
+                if on:
+                    touched.append(f"{rival} {span(on[0])} on {name} shape {span(shape)}")
+        report.check(f"supply clearance {name}", count > 0 and not behind and not touched,
+                     f"{count} {name} pin shapes on {SUPPLY_LAYER}: {len(behind)} with {rival} {SUPPLY_LAYER} between "
+                     f"it and its edge, {len(touched)} touched by {rival} {SUPPLY_LAYER} "
+                     f"({len(metal[rival][0])} wires, {len(metal[rival][1])} via enclosures and the pins)"
+                     + "".join(f"; {fault}" for fault in (behind + touched)[:2]))
+
+    # Each pin shape on a stub of its net that overlaps a strap of its net
+    for name in SUPPLY_NETS:
+        wires = metal[name][0]
+        straps = [wire for wire in wires if within(wire, core)]
+        faults = []
+        reached = set()
+        count = 0
+        for shapes in pins[name]:
+            for layer, shape in shapes:
+                if layer != SUPPLY_LAYER:
+                    continue
+                count += 1
+                stubs = [wire for wire in wires if within(shape, wire)]
+                held = [strap for stub in stubs for strap in straps if stub == strap or crosses(stub, strap)]
+                if not stubs:
+                    faults.append(f"shape {span(shape)} lies on no {name} {SUPPLY_LAYER} wire")
+                elif not held:
+                    faults.append(f"the stub under shape {span(shape)} overlaps no {name} strap")
+                reached.update(f"{um(strap[1]):.2f}" for strap in held)
+        report.check(f"supply straps {name}", count > 0 and not faults,
+                     f"{count - len(faults)} of {count} {name} pin shapes on a stub that overlaps a {name} "
+                     f"{SUPPLY_LAYER} strap, straps at y {', '.join(sorted(reached, key=float)) or 'none'} um"
+                     + (f"; {faults[0]}" if faults else ""))
+
+    # Feed points of the sign-off configuration: one in each pin shape
+    try:
+        sources, problem = read_power_sources(args.supply_signoff), None
+    except (OSError, ValueError, tomllib.TOMLDecodeError) as error:
+        sources, problem = {}, f"cannot read {args.supply_signoff}: {error}"
+    for name in SUPPLY_NETS:
+        points = sources.get(name)
+        shapes = [shape for pin in pins[name] for layer, shape in pin if layer == SUPPLY_LAYER]
+        if not points:
+            report.check(f"supply sources {name}", False, problem or f"no [power] sources.{name} in {args.supply_signoff}")
+            continue
+        held = [0] * len(shapes)
+        faults = []
+        for point in points:
+            if not (isinstance(point, list) and len(point) == 3 and point[0] == SUPPLY_LAYER
+                    and all(isinstance(value, (int, float)) for value in point[1:])):
+                faults.append(f"{point} is not a point on {SUPPLY_LAYER}")
+                continue
+            x, y = round(point[1] * micron), round(point[2] * micron)
+            holders = [index for index, shape in enumerate(shapes) if shape[0] <= x <= shape[2] and shape[1] <= y <= shape[3]]
+            if not holders:
+                faults.append(f"({point[1]}, {point[2]}) in no {name} pin shape")
+            for index in holders:
+                held[index] += 1
+        faults.extend(f"{name} shape {span(shape)} holds {number} points"
+                      for shape, number in zip(shapes, held) if number != 1)
+        report.check(f"supply sources {name}", bool(shapes) and not faults,
+                     f"{len(points)} points in {args.supply_signoff}, {held.count(1)} of {len(shapes)} {name} pin shapes "
+                     f"hold one" + (f"; {faults[0]}" if faults else ""))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--database", required=True)
@@ -373,7 +715,17 @@ def main():
     parser.add_argument("--centre", type=float, default=30.0,
                         help="top: share of the die width in percent, about its middle, for the stream pins")
     parser.add_argument("--strip-utilization", type=float, help="top: ceiling in percent; default PLACE_DENSITY")
+    parser.add_argument("--supply-database",
+                        help="top: also check the supply pins of this database, the released top after the ECO")
+    parser.add_argument("--supply-signoff", default="signoff/rxfe_top_eco.toml",
+                        help="top: the released top's sign-off configuration with the feed points")
+    parser.add_argument("--tap-window", type=float, default=100.0,
+                        help="top: farthest a supply pin shape may lie from its tap position, in um along the edge")
     args = parser.parse_args()
+    if args.supply_database and not args.top:
+        parser.error("--supply-database needs --top")
+    if args.fault in SUPPLY_FAULTS and not args.supply_database:
+        parser.error(f"the fault {args.fault} needs --supply-database")
 
     settings = read_settings(args.config)
 
@@ -381,11 +733,23 @@ def main():
     design = Design(tech)
     design.readDb(args.database)
     block = design.getBlock()
-    if args.fault:
+    if args.fault and args.fault not in SUPPLY_FAULTS:
         break_floorplan(block, args.fault)
     report = Report()
     if args.top:
         check_top(block, settings, args, report)
+        if args.supply_database:
+            supply = None
+            if os.path.isfile(args.supply_database):
+                database = odb.dbDatabase.create()
+                odb.read_db(database, args.supply_database)
+                supply = database.getChip().getBlock() if database.getChip() else None
+            if supply is None:
+                report.check("supply database", False, f"cannot read {args.supply_database}")
+            else:
+                if args.fault in SUPPLY_FAULTS:
+                    break_supply(supply, args.fault, args)
+                check_supply(supply, args, report)
         print(f"{'top floorplan check passed' if not report.failures else f'{report.failures} top floorplan checks failed'}")
         sys.exit(1 if report.failures else 0)
 
