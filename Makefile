@@ -88,14 +88,16 @@ signoff-top-eco: eco-taps signoff-antenna
 own-checks: check-floorplan check-floorplan-bad check-floorplan-top check-floorplan-top-bad scan-sim-antenna scan-sim-top \
     fourstate flat-timing irem-antenna irem-top bist-gate
 
-# Hand-off views of both levels, from the final databases (scripts/handoff.sh),
+# Hand-off views of both levels, from the partition's final database and the
+# released top's (the ECO's) (scripts/handoff.sh),
 # checked against each other by scripts/handoff_check.py
 HANDOFF := build/handoff
 handoff: final-antenna eco-taps
 	HANDOFF_DIR=$(HANDOFF) scripts/handoff.sh
 
-# The check on two broken copies of the views must fail: a partition LEF with
-# a pin renamed, and a top LEF whose outline is 10 um narrower than the die.
+# The check on three broken copies of the views must fail: a partition LEF
+# with a pin renamed, a top LEF whose outline is 10 um narrower than the die,
+# and a top LEF whose TopMetal2 obstruction covers the supply pins again.
 .PHONY: handoff-bad
 handoff-bad:
 	test -s $(HANDOFF)/rxfe_antenna/rxfe_antenna.lef -a -s $(HANDOFF)/rxfe_top/rxfe_top.lef || \
@@ -104,23 +106,20 @@ handoff-bad:
 	sed -e 's/^\(  PIN\|  END\) iq_valid$$/\1 iq_valid_renamed/' $(HANDOFF)/rxfe_antenna/rxfe_antenna.lef \
 	  > $(HANDOFF)/bad/rxfe_antenna.lef
 	sed -e 's/^\(  SIZE\) 7160 /\1 7150 /' $(HANDOFF)/rxfe_top/rxfe_top.lef > $(HANDOFF)/bad/rxfe_top.lef
-	for check in "rxfe_antenna:^FAIL rxfe_antenna netlist ports: .*iq_valid_renamed" \
-	    "rxfe_top:^FAIL rxfe_top LEF outline: LEF 7150 x 1520"; do \
-	  block=$${check%%:*}; \
-	  line=$${check#*:}; \
+	sed -e 's/^    LAYER TopMetal2 ;$$/&\n     RECT  0 0 7160 1520 ;/' $(HANDOFF)/rxfe_top/rxfe_top.lef \
+	  > $(HANDOFF)/bad/rxfe_top_covered.lef
+	for check in "rxfe_antenna:rxfe_antenna:^FAIL rxfe_antenna netlist ports: .*iq_valid_renamed" \
+	    "rxfe_top:rxfe_top:^FAIL rxfe_top LEF outline: LEF 7150 x 1520" \
+	    "rxfe_top:rxfe_top_covered:^FAIL rxfe_top LEF supply access: TopMetal2 obstruction over or within 5 um of a supply pin"; do \
+	  block=$${check%%:*}; rest=$${check#*:}; name=$${rest%%:*}; line=$${rest#*:}; \
 	  if $${PYTHON_EXE:-python3} scripts/handoff_check.py --handoff $(HANDOFF) --pdk $(PDK_ROOT) \
-	      --lef $$block=$(HANDOFF)/bad/$$block.lef > $(HANDOFF)/bad/$$block.log 2>&1; then \
-	    cat $(HANDOFF)/bad/$$block.log; \
-	    echo "handoff-bad: the broken $$block LEF passed"; \
-	    exit 1; \
-	  fi; \
-	  grep -E "^(FAIL|note)" $(HANDOFF)/bad/$$block.log; \
-	  if ! grep -Eq "$$line" $(HANDOFF)/bad/$$block.log; then \
-	    echo "handoff-bad: the broken $$block LEF failed for another reason"; \
-	    exit 1; \
-	  fi; \
+	      --lef $$block=$(HANDOFF)/bad/$$name.lef > $(HANDOFF)/bad/$$name.log 2>&1; then \
+	    cat $(HANDOFF)/bad/$$name.log; echo "handoff-bad: the broken LEF $$name passed"; exit 1; fi; \
+	  grep -E "^(FAIL|note)" $(HANDOFF)/bad/$$name.log; \
+	  if ! grep -Eq "$$line" $(HANDOFF)/bad/$$name.log; then \
+	    echo "handoff-bad: the broken LEF $$name failed for another reason"; exit 1; fi; \
 	done
-	@echo "handoff-bad: both broken LEFs caught"
+	@echo "handoff-bad: the three broken LEFs caught"
 
 clean:
 	rm -rf build/*

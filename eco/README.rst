@@ -111,8 +111,8 @@ needs 3.34 um of TopMetal2. The width is set by the drop instead: a stub is
 stub of width W in um drops 0.0145 x 96 / W x 37 mA = 51.5 / W mV before
 the current reaches the grid, against 2.0 mV of headroom that the 1.0 top
 left to its 1.25% share of the drop. Every stub is 29 um wide, the widest
-TopMetal2 line that needs no slits (the kit's DRC deck, rule Slt.c.TM2: 30
-um, SG13G2 Process Specification, section 7.3), which puts the widest stub at
+TopMetal2 line that needs no slits (Slt.c, 30 um, SG13G2 Layout Rules,
+section 7.3, which the kit's DRC deck checks as Slt.c.TM2), which puts the widest stub at
 1.24 mA per um, 11% of the limit.
 
 Space and opening
@@ -121,8 +121,8 @@ Space and opening
 The stubs are 5.0 um apart, and the opening leaves 5.0 um between the inner
 stub and each end of the opened strap. The kit's TopMetal2 space is 2.0 um
 (TM2.b) and 5.0 um where a line is wider than 5 um and runs parallel to its
-neighbour for over 50 um (TM2.bR, SG13G2 Process Specification, section
-5.25); the stubs run parallel for 63.52 to 96.48 um, so 5.0 um holds both.
+neighbour for over 50 um (TM2.bR, a recommended rule; SG13G2 Layout Rules,
+section 5.25); the stubs run parallel for 63.52 to 96.48 um, so 5.0 um holds both.
 An opening that would cut a TopVia2 array of the opened strap is widened to
 take it whole (one at the 5/6 north tap in the first arrangement; none
 now). The TopVia2 arrays inside an opening go with the strap: 15 in all,

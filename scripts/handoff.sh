@@ -11,8 +11,14 @@ openroad=${OPENROAD:-openroad}
 python=${PYTHON_EXE:-python3}
 blocks="rxfe_antenna rxfe_top"
 
+# Final database of each block: the partition's from its flow, the top's as
+# released, after the metal-only ECO that brings its supply taps to the
+# outline edge (eco/eco.mk)
 results() {
-  echo "build/flow/$1/results/ihp-sg13g2/$1/base"
+  case $1 in
+    rxfe_top) echo "build/eco/$1/results/ihp-sg13g2/$1/base" ;;
+    *) echo "build/flow/$1/results/ihp-sg13g2/$1/base" ;;
+  esac
 }
 
 orfs() {
@@ -67,6 +73,8 @@ esac
 rm -rf "$out"
 mkdir -p "$out/logs"
 rcx_rules=$(orfs rxfe_antenna print-RCX_RULES | sed -n 's/^RCX_RULES: //p')
+tech_lef=$(orfs rxfe_antenna print-TECH_LEF | sed -n 's/^TECH_LEF: //p')
+[ -s "$tech_lef" ] || { echo "handoff: no technology LEF ($tech_lef)" >&2; exit 1; }
 
 for block in $blocks; do
   base=$(results "$block")
@@ -95,6 +103,16 @@ for block in $blocks; do
       LOG_DIR="$out/work/$block/logs" REPORTS_DIR="$out/work/$block/reports" OBJECTS_DIR="$out/work/$block/objects" \
       run RUN_SCRIPT="$root/flow/common/abstract.tcl" RUN_LOG_NAME_STEM="abstract_$corner" CORNERS="$corner"
   done
+
+  # The top's supply pins lie at the outline edge, where the chip's core ring
+  # reaches them on TopMetal2, but write_abstract_lef obstructs TopMetal2
+  # over the whole block: the obstruction is opened around each supply pin
+  # shape, and OpenROAD reads the LEF back (scripts/lef_supply_access.py)
+  if [ "$block" = rxfe_top ]; then
+    session "$logs/lef_supply_access.log" "$openroad" -python -no_splash -exit scripts/lef_supply_access.py \
+      --tech-lef "$tech_lef" "$dir/$block.lef"
+    grep "^lef_supply_access:" "$logs/lef_supply_access.log"
+  fi
 
   # Parasitics
   # The final stage extracts once, with the kit's nominal rules, and that

@@ -13,6 +13,25 @@ MODES = ["func", "shift", "mbist"]
 SRAM_GDS = "ihp-sg13g2/libs.ref/sg13g2_sram/gds"
 SHOWN = 6
 
+# The top's supply pins, which the chip's core ring reaches on TopMetal2 at
+# the outline edge
+SUPPLY_BLOCK = "rxfe_top"
+SUPPLY_LAYER = "TopMetal2"
+# SG13G2 Layout Rules, section 5.25 (TopMetal2), rule TM2.bR: 5.00 um between
+# TopMetal2 lines if one of them is wider than 5.0 um and they run in
+# parallel for more than 50.0 um
+SUPPLY_CLEARANCE = 5.0
+# Supply taps of the specification: three on the north edge at one sixth,
+# one half and five sixths of the width, two on the south edge at one
+# quarter and three quarters
+TAPS = [("north", 1, 6), ("north", 1, 2), ("north", 5, 6), ("south", 1, 4), ("south", 3, 4)]
+# No point of a pin shape lies farther than this from its tap
+TAP_REACH = 100.0
+DOC_BEGIN = ".. generated supply straps and taps"
+DOC_END = ".. end of generated supply straps and taps"
+DOC_HEADER = ["Net", "Layer", "Edge", "Pin x (um)", "Pin y (um)", "Tap", "Tap x (um)"]
+UNITS = 1000
+
 
 class Unparsed(Exception):
     pass
@@ -34,11 +53,16 @@ def bits(name, first, last):
 
 
 def read_lef(path, block):
-    """Pins as {name: (direction, use)}, and the size and origin of the macro."""
+    """Pins as {name: (direction, use)}, the size and origin of the macro, and
+    its shapes: {"pins": {name: [(layer, rect)]}, "obstructions": [(layer, rect)]}
+    with each rect (x1, y1, x2, y2) in um."""
     pins = {}
+    shapes = {"pins": {}, "obstructions": []}
     size = None
     origin = (0.0, 0.0)
     pin = None
+    in_obstruction = False
+    layer = None
     in_macro = False
     for number, line in enumerate(open(path), 1):
         words = line.replace(";", " ; ").split()
@@ -59,12 +83,29 @@ def read_lef(path, block):
             if pin in pins:
                 raise Unparsed(f"{path}:{number}: pin {pin} twice")
             pins[pin] = [None, "SIGNAL"]
+            shapes["pins"][pin] = []
         elif words[0] == "DIRECTION" and pin is not None:
             pins[pin][0] = words[1].lower()
         elif words[0] == "USE" and pin is not None:
             pins[pin][1] = words[1]
+        elif words[0] == "OBS" and pin is None:
+            in_obstruction = True
+        elif words[0] == "LAYER" and (pin is not None or in_obstruction):
+            layer = words[1]
+        elif words[0] == "RECT" and (pin is not None or in_obstruction):
+            if len(words) != 6 or words[5] != ";":
+                raise Unparsed(f"{path}:{number}: RECT not understood: {line.strip()}")
+            rect = tuple(float(word) for word in words[1:5])
+            if pin is not None:
+                shapes["pins"][pin].append((layer, rect))
+            else:
+                shapes["obstructions"].append((layer, rect))
+        elif words[0] in ("POLYGON", "VIA") and (pin is not None or in_obstruction):
+            raise Unparsed(f"{path}:{number}: {words[0]} shapes are not read: {line.strip()}")
         elif words[0] == "END" and len(words) > 1 and words[1] == pin:
             pin = None
+        elif words[0] == "END" and len(words) == 1 and in_obstruction:
+            in_obstruction = False
         elif words[0] == "END" and len(words) > 1 and words[1] == block:
             in_macro = False
     if size is None:
@@ -72,7 +113,7 @@ def read_lef(path, block):
     for name, (direction, _) in pins.items():
         if direction not in ("input", "output", "inout"):
             raise Unparsed(f"{path}: pin {name} has direction {direction}")
-    return {name: tuple(value) for name, value in pins.items()}, size, origin
+    return {name: tuple(value) for name, value in pins.items()}, size, origin, shapes
 
 
 def read_verilog(path, block):
@@ -206,7 +247,233 @@ def empty_cells(layout):
             if cell.child_instances() == 0 and all(cell.shapes(layer).is_empty() for layer in layout.layer_indexes())}
 
 
-def check_block(report, handoff, block, lef_path, flow, pdk, netlists):
+def dbu(value):
+    """A length in um as an integer number of nm, so that lengths compare exactly."""
+    return round(float(value) * UNITS)
+
+
+def box_of(rect):
+    return kdb.Box(*(dbu(value) for value in rect))
+
+
+def region_of(rects):
+    region = kdb.Region()
+    for rect in rects:
+        region.insert(box_of(rect))
+    return region.merged()
+
+
+def um(value):
+    """A length in um as the LEF writes it: at most three decimals, no trailing zeros."""
+    text = f"{value:.3f}".rstrip("0").rstrip(".")
+    return "0" if text == "-0" else text
+
+
+def shown(rect):
+    return f"({um(rect[0])}, {um(rect[1])}) to ({um(rect[2])}, {um(rect[3])})"
+
+
+def edge_touched(rect, outline):
+    """The outline edge on which a shape lies with one of its sides, or None."""
+    x1, y1, x2, y2 = (dbu(value) for value in rect)
+    left, bottom, right, top = (dbu(value) for value in outline)
+    if y2 == top:
+        return "north"
+    if y1 == bottom:
+        return "south"
+    if x1 == left:
+        return "west"
+    if x2 == right:
+        return "east"
+    return None
+
+
+def scaled(box):
+    """A box in nm as (x1, y1, x2, y2) in um."""
+    return [value / UNITS for value in (box.left, box.bottom, box.right, box.top)]
+
+
+def distance(a, b):
+    """Shortest distance between two rectangles in nm, 0 where they touch or overlap."""
+    dx = max(a.left - b.right, b.left - a.right, 0)
+    dy = max(a.bottom - b.top, b.bottom - a.top, 0)
+    return (dx * dx + dy * dy) ** 0.5
+
+
+def simple_tables(lines):
+    """reStructuredText simple tables among lines: each as (header, rows), with
+    the columns taken from the rule line."""
+    tables = []
+    index = 0
+    while index < len(lines):
+        if not re.fullmatch(r"=+( +=+)*", lines[index]):
+            index += 1
+            continue
+        starts = [match.start() for match in re.finditer(r"=+", lines[index])]
+        rules = [index]
+        index += 1
+        while index < len(lines) and len(rules) < 3:
+            if lines[index] == lines[rules[0]]:
+                rules.append(index)
+            index += 1
+        if len(rules) < 3:
+            raise Unparsed(f"table at line {rules[0] + 1} of the supply section is not closed")
+
+        def cells(line):
+            return [line[start:end].strip() for start, end in zip(starts, starts[1:] + [None])]
+        tables.append((cells(lines[rules[0] + 1]), [cells(line) for line in lines[rules[1] + 1:rules[2]] if line.strip()]))
+    return tables
+
+
+def read_doc_supply(path):
+    """Rows of the generated supply table of pin shapes and taps in the document."""
+    text = Path(path).read_text()
+    begin = text.find(DOC_BEGIN)
+    end = text.find(DOC_END)
+    if begin < 0 or end < begin:
+        raise Unparsed(f"{path}: no section between '{DOC_BEGIN}' and '{DOC_END}'")
+    lines = text[begin:end].splitlines()
+    for header, rows in simple_tables(lines):
+        if header[:len(DOC_HEADER)] == DOC_HEADER:
+            break
+    else:
+        raise Unparsed(f"{path}: the supply section has no table headed {', '.join(DOC_HEADER)}")
+    parsed = []
+    for row in rows:
+        net, layer, edge, pin_x, pin_y, tap, tap_x = row[:len(DOC_HEADER)]
+        span_x = re.fullmatch(r"(\S+) to (\S+)", pin_x)
+        span_y = re.fullmatch(r"(\S+) to (\S+)", pin_y)
+        fraction = re.fullmatch(r"(\d+)/(\d+)", tap)
+        if not (span_x and span_y and fraction):
+            raise Unparsed(f"{path}: supply table row not understood: {'  '.join(row)}")
+        rect = tuple(dbu(value) for value in (span_x.group(1), span_y.group(1), span_x.group(2), span_y.group(2)))
+        parsed.append({"net": net, "layer": layer, "edge": edge, "rect": rect,
+                       "tap": (edge, int(fraction.group(1)), int(fraction.group(2))), "tap_x": dbu(tap_x)})
+    return parsed
+
+
+def read_lef_klayout(path, block):
+    """The macro's shapes as KLayout's LEF reader reads them: a merged region
+    in nm for each of its layers, named like TopMetal2.PIN and TopMetal2.OBS."""
+    layout = kdb.Layout()
+    options = kdb.LoadLayoutOptions()
+    options.lefdef_config.produce_obstructions = True
+    options.lefdef_config.produce_pins = True
+    layout.read(str(path), options)
+    cell = layout.cell(block)
+    if cell is None:
+        raise Unparsed(f"KLayout read no cell {block} from {path}")
+    if round(layout.dbu * UNITS, 9) != 1:
+        raise Unparsed(f"KLayout read {path} on a grid of {layout.dbu} um")
+    return {layout.get_info(index).name: kdb.Region(cell.begin_shapes_rec(index)).merged()
+            for index in layout.layer_indexes()}
+
+
+def check_supply_access(report, block, lef_path, pins, shapes, outline, die, doc):
+    """The top's supply pins at the outline edge on TopMetal2, reachable
+    through the TopMetal2 obstruction, and as the document's supply table
+    gives them."""
+    supplies = sorted(name for name, (_, use) in pins.items() if use in ("POWER", "GROUND"))
+    pin_shapes = [(name, layer, rect) for name in supplies for layer, rect in shapes["pins"][name]]
+
+    # Layer and edge
+    elsewhere = [f"{name} on {layer} at {shown(rect)}" for name, layer, rect in pin_shapes if layer != SUPPLY_LAYER]
+    counts = ", ".join(f"{name} {sum(1 for item in pin_shapes if item[0] == name)}" for name in supplies)
+    report.check(f"{block} LEF supply pin layers", pin_shapes and not elsewhere,
+                 f"shapes off {SUPPLY_LAYER}: {'; '.join(elsewhere[:SHOWN])}" if elsewhere else
+                 f"{len(pin_shapes)} shapes ({counts}), all on {SUPPLY_LAYER}" if pin_shapes else "no supply pin shapes")
+    inside = [f"{name} at {shown(rect)}" for name, _, rect in pin_shapes if edge_touched(rect, outline) is None]
+    edges = sorted({edge_touched(rect, outline) for _, _, rect in pin_shapes} - {None})
+    report.check(f"{block} LEF supply pins at the edge", pin_shapes and not inside,
+                 f"touching no edge of the outline {shown(outline)}: {'; '.join(inside[:SHOWN])}" if inside else
+                 f"each of the {len(pin_shapes)} shapes touches the outline on the {' or '.join(edges)} edge")
+
+    # Access through the obstruction
+    obstruction = [box_of(rect) for layer, rect in shapes["obstructions"] if layer == SUPPLY_LAYER]
+    clearance = dbu(SUPPLY_CLEARANCE)
+    nearest = None
+    blocked = []
+    for name, layer, rect in pin_shapes:
+        if layer != SUPPLY_LAYER:
+            continue
+        pin_box = box_of(rect)
+        for box in obstruction:
+            gap = distance(pin_box, box)
+            if nearest is None or gap < nearest:
+                nearest = gap
+            if gap < clearance:
+                blocked.append(f"{name} at {shown(rect)}: obstruction {shown(scaled(box))}"
+                               f" {'overlaps it' if gap == 0 else f'at {gap / UNITS:.3f} um'}")
+    report.check(f"{block} LEF supply access", obstruction and not blocked,
+                 f"{SUPPLY_LAYER} obstruction over or within {SUPPLY_CLEARANCE:g} um of a supply pin: "
+                 f"{'; '.join(blocked[:SHOWN])}" if blocked else
+                 f"no {SUPPLY_LAYER} obstruction" if not obstruction else
+                 f"no {SUPPLY_LAYER} obstruction within {SUPPLY_CLEARANCE:g} um of a supply pin shape"
+                 f" (nearest {um(nearest / UNITS)} um)")
+
+    # TopMetal2 obstructed wherever the other layers are, but at the openings
+    others = region_of([rect for layer, rect in shapes["obstructions"] if layer != SUPPLY_LAYER])
+    bounds = box_of(outline)
+    openings = kdb.Region()
+    for _, layer, rect in pin_shapes:
+        if layer == SUPPLY_LAYER:
+            openings.insert(box_of(rect).enlarged(clearance, clearance) & bounds)
+    uncovered = (others - openings) - region_of([rect for layer, rect in shapes["obstructions"]
+                                                 if layer == SUPPLY_LAYER])
+    report.check(f"{block} LEF {SUPPLY_LAYER} obstruction", not others.is_empty() and uncovered.is_empty(),
+                 "no obstruction on the other layers" if others.is_empty() else
+                 f"{uncovered.area() / UNITS ** 2:.1f} um2 left open beside the supply openings, first at "
+                 f"{shown(scaled(next(uncovered.each()).bbox()))}" if not uncovered.is_empty() else
+                 f"{len(obstruction)} rectangles cover the other layers' obstruction but for the"
+                 f" {openings.merged().count()} openings around the supply pins")
+
+    # KLayout reads the LEF back with the same TopMetal2 pins and obstruction
+    read = read_lef_klayout(lef_path, block)
+    differ = []
+    for kind, written in (("PIN", [rect for name in pins for layer, rect in shapes["pins"][name]
+                                   if layer == SUPPLY_LAYER]),
+                          ("OBS", [rect for layer, rect in shapes["obstructions"] if layer == SUPPLY_LAYER])):
+        found = read.get(f"{SUPPLY_LAYER}.{kind}", kdb.Region())
+        if not (found ^ region_of(written)).is_empty():
+            differ.append(f"{SUPPLY_LAYER}.{kind} {found.area() / UNITS ** 2:.1f} um2 read,"
+                          f" {region_of(written).area() / UNITS ** 2:.1f} um2 in the text")
+    report.check(f"{block} LEF read by KLayout", not differ, "; ".join(differ) or
+                 f"{SUPPLY_LAYER} pins and obstruction read as the text gives them")
+
+    # The document's table: the same shapes, each at a tap of the specification
+    rows = read_doc_supply(doc)
+    lef_rows = sorted((name, layer, edge_touched(rect, outline) or "inside", tuple(dbu(value) for value in rect))
+                      for name, layer, rect in pin_shapes)
+    doc_rows = sorted((row["net"], row["layer"], row["edge"], row["rect"]) for row in rows)
+    only_lef = [f"{net} {layer} {edge} {shown([v / UNITS for v in rect])}" for net, layer, edge, rect in lef_rows
+                if (net, layer, edge, rect) not in doc_rows]
+    only_doc = [f"{net} {layer} {edge} {shown([v / UNITS for v in rect])}" for net, layer, edge, rect in doc_rows
+                if (net, layer, edge, rect) not in lef_rows]
+    report.check(f"{block} supply table of {doc}", not only_lef and not only_doc,
+                 "; ".join(([f"only in the LEF: {', '.join(only_lef[:SHOWN])}"] if only_lef else []) +
+                           ([f"only in the document: {', '.join(only_doc[:SHOWN])}"] if only_doc else [])) or
+                 f"{len(doc_rows)} pin shapes agree with the LEF")
+
+    width = die[2] - die[0]
+    positions = {tap: dbu(round(die[0] + width * tap[1] / tap[2], 3)) for tap in TAPS}
+    wrong = []
+    for row in rows:
+        x1, _, x2, _ = row["rect"]
+        if row["tap"] not in positions or row["tap_x"] != positions[row["tap"]]:
+            wrong.append(f"{row['net']} {shown([v / UNITS for v in row['rect']])} at tap {row['tap'][0]} "
+                         f"{row['tap'][1]}/{row['tap'][2]} x {um(row['tap_x'] / UNITS)}, not a tap of the specification")
+        elif max(abs(x1 - row["tap_x"]), abs(x2 - row["tap_x"])) > dbu(TAP_REACH):
+            wrong.append(f"{row['net']} {shown([v / UNITS for v in row['rect']])} more than {TAP_REACH:g} um from"
+                         f" its tap at x {um(row['tap_x'] / UNITS)}")
+    unfed = [f"{tap[0]} {tap[1]}/{tap[2]} {net}" for tap in TAPS for net in ("VDD", "VSS")
+             if not any(row["tap"] == tap and row["net"] == net for row in rows)]
+    report.check(f"{block} supply pins at the taps", rows and not wrong and not unfed,
+                 "; ".join(wrong[:SHOWN] + ([f"taps without a pin: {', '.join(unfed)}"] if unfed else [])) or
+                 f"{len(rows)} shapes, each within {TAP_REACH:g} um of its tap, both nets at all {len(TAPS)} taps"
+                 f" ({', '.join(f'{tap[0]} {um(positions[tap] / UNITS)}' for tap in TAPS)})")
+
+
+def check_block(report, handoff, block, lef_path, results, pdk, netlists, doc):
     directory = handoff / block
     files = [f"{block}.{suffix}" for suffix in ("gds", "lef", "v")] + [f"{block}_power.v"] + \
         [f"{block}_{corner}.{suffix}" for corner in CORNERS for suffix in ("lib", "spef")] + \
@@ -218,7 +485,7 @@ def check_block(report, handoff, block, lef_path, flow, pdk, netlists):
         return
 
     # Pins by name and direction
-    lef_pins, size, origin = read_lef(lef_path, block)
+    lef_pins, size, origin, lef_shapes = read_lef(lef_path, block)
     signals = {name: direction for name, (direction, use) in lef_pins.items() if use not in ("POWER", "GROUND")}
     supplies = {name: direction for name, (direction, use) in lef_pins.items() if use in ("POWER", "GROUND")}
     ports, cells = read_verilog(directory / f"{block}.v", block)
@@ -241,12 +508,25 @@ def check_block(report, handoff, block, lef_path, flow, pdk, netlists):
                      f"absent or timed: {', '.join(wrong)}" if wrong else
                      ", ".join(f"{name} as {library[name]} without arcs" for name in sorted(supplies)))
 
+    # The views that are copies of the final database's files
+    copies = [(f"{block}.gds", "6_final.gds"), (f"{block}.v", "6_final.v"), (f"{block}_typ.spef", "6_final.spef")]
+    differ = [name for name, source in copies if not (results / source).is_file() or
+              (directory / name).read_bytes() != (results / source).read_bytes()]
+    report.check(f"{block} views from {results}", not differ,
+                 f"differ from the database's files: {', '.join(differ)}" if differ else
+                 f"{', '.join(name for name, _ in copies)} identical to its 6_final files")
+
     # Outline
-    die = read_die(flow / block / "results/ihp-sg13g2" / block / "base/6_final.def")
+    die = read_die(results / "6_final.def")
     outline = tuple(round(value, 3) for value in (origin[0], origin[1], origin[0] + size[0], origin[1] + size[1]))
     report.check(f"{block} LEF outline", outline == die,
                  f"LEF {outline[2] - outline[0]:g} x {outline[3] - outline[1]:g} um at ({origin[0]:g}, {origin[1]:g}),"
                  f" die ({die[0]:g}, {die[1]:g}) to ({die[2]:g}, {die[3]:g}) um")
+    if block == SUPPLY_BLOCK:
+        try:
+            check_supply_access(report, block, lef_path, lef_pins, lef_shapes, outline, die, doc)
+        except (Unparsed, OSError, ValueError, RuntimeError) as error:
+            report.check(f"{block} supply pins read", False, str(error))
 
     # Layout holds every cell that the netlists instantiate
     layout = kdb.Layout()
@@ -308,6 +588,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", type=Path, default=Path("build/handoff"))
     parser.add_argument("--flow", type=Path, default=Path("build/flow"))
+    parser.add_argument("--top-results", type=Path, default=Path("build/eco/rxfe_top/results/ihp-sg13g2/rxfe_top/base"),
+                        help="folder of the released top's final database (the ECO's)")
+    parser.add_argument("--doc", type=Path, default=Path("doc/integration.rst"),
+                        help="document whose generated supply table gives the top's supply pins")
     parser.add_argument("--pdk", type=Path, required=True)
     parser.add_argument("--lef", action="append", default=[], metavar="BLOCK=PATH",
                         help="read this LEF for the block instead of the hand-off's")
@@ -320,12 +604,18 @@ def main():
         lefs[block] = Path(path)
         print(f"note: {block} LEF from {path}")
 
+    # The partition's views come from its flow's final database, the top's
+    # from the database of the released top
+    results = {block: arguments.flow / block / "results/ihp-sg13g2" / block / "base" for block in BLOCKS}
+    results[SUPPLY_BLOCK] = arguments.top_results
+
     report = Report()
     netlists = {}
     for block in BLOCKS:
         try:
-            check_block(report, arguments.handoff, block, lefs[block], arguments.flow, arguments.pdk, netlists)
-        except (Unparsed, OSError, ValueError) as error:
+            check_block(report, arguments.handoff, block, lefs[block], results[block], arguments.pdk, netlists,
+                        arguments.doc)
+        except (Unparsed, OSError, ValueError, RuntimeError) as error:
             report.check(f"{block} read", False, str(error))
 
     # The partition's views are the ones that the top was built with

@@ -123,33 +123,145 @@ def pins_block(pins, width, height):
     return lines
 
 
-def supply_block(pins, toml_path):
+# Supply taps of the chip's core ring, from the specification: three on the
+# north edge at one sixth, one half and five sixths of the width, two on the
+# south edge at one quarter and three quarters
+TAPS = [("north", 1, 6), ("north", 1, 2), ("north", 5, 6), ("south", 1, 4), ("south", 3, 4)]
+# The ECO moves a tap's group of stubs at most about 40 um off its position,
+# off a channel between two partitions; no point of a pin shape may lie
+# farther than this from its tap
+TAP_REACH = 100.0
+SUPPLY_LAYER = "TopMetal2"
+
+
+def number(value):
+    """A length in um as the LEF writes it: at most three decimals, no trailing zeros."""
+    text = f"{value:.3f}".rstrip("0").rstrip(".")
+    return "0" if text == "-0" else text
+
+
+def supply_straps(def_path, layer):
+    """Horizontal straps of VDD and VSS on a layer, from the SPECIALNETS of
+    a DEF: {net: [(y centre, width, x1, x2)]} in um."""
+    units = None
+    straps = {"VDD": [], "VSS": []}
+    net = None
+    segment = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+(\d+)\s+(?:\+\s+SHAPE\s+\S+\s+)?"
+                         r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+|\*)\s+(-?\d+|\*)\s*\)")
+    in_special = False
+    with open(def_path) as stream:
+        for line in stream:
+            if units is None:
+                match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+                if match:
+                    units = int(match.group(1))
+                continue
+            if line.startswith("SPECIALNETS"):
+                in_special = True
+                continue
+            if line.startswith("END SPECIALNETS"):
+                break
+            if not in_special:
+                continue
+            match = re.match(r"\s*-\s+(\S+)", line)
+            if match:
+                net = match.group(1)
+                continue
+            match = segment.search(line)
+            if not match and re.search(r"(?:ROUTED|NEW)\s+" + re.escape(layer) + r"\s", line) and line.count("(") != 1:
+                sys.exit(f"pin_table: {layer} wire of {net} not understood in {def_path}: {line.strip()}")
+            if not match or match.group(1) != layer or net not in straps:
+                continue
+            width, x1, y1 = (int(value) for value in match.group(2, 3, 4))
+            x2 = x1 if match.group(5) == "*" else int(match.group(5))
+            y2 = y1 if match.group(6) == "*" else int(match.group(6))
+            if y1 == y2 and x1 != x2:
+                straps[net].append((y1 / units, width / units, min(x1, x2) / units, max(x1, x2) / units))
+    if units is None or not all(straps.values()):
+        sys.exit(f"pin_table: no {layer} straps of VDD and VSS in {def_path}")
+    return straps
+
+
+def supply_block(pins, toml_path, width, height):
+    """Supply pin shapes with their taps and feed points, the straps under the
+    obstruction, and the openings of the edge straps at the taps."""
+    with open(toml_path, "rb") as file:
+        configuration = tomllib.load(file)
+    sources = configuration["power"]["sources"]
+    database = Path(configuration["files"]["odb"])
+
+    # Pin shapes and the tap that each belongs to
+    taps = [(edge, numerator, denominator, round(width * numerator / denominator, 3))
+            for edge, numerator, denominator in TAPS]
+    used = set()
     rows = []
     for pin in pins:
         if pin["use"] not in ("POWER", "GROUND"):
             continue
-        for layer in sorted({shape[0] for shape in pin["shapes"]}):
-            shapes = [shape for shape in pin["shapes"] if shape[0] == layer]
-            lows = sorted(shape[2] for shape in shapes)
-            widths = {round(shape[4] - shape[2], 3) for shape in shapes}
-            pitch = round(lows[1] - lows[0], 3) if len(lows) > 1 else 0
-            spans = {(shape[1], shape[3]) for shape in shapes}
-            span = ", ".join(f"x {left:g} to {right:g}" for left, right in sorted(spans))
-            rows.append((pin["name"], layer, len(shapes), "/".join(f"{value:g}" for value in sorted(widths)),
-                         f"{pitch:g}", f"{lows[0] + min(widths) / 2:g} to {lows[-1] + min(widths) / 2:g}", span))
-    lines = table(("Net", "Layer", "Straps", "Width (um)", "Pitch (um)", "Centres y (um)", "Extent"), rows)
+        for shape in pin["shapes"]:
+            layer, x1, y1, x2, y2 = shape
+            edge, _ = edge_of(shape, width, height)
+            if layer != SUPPLY_LAYER or edge is None:
+                sys.exit(f"pin_table: {pin['name']} shape on {layer} at ({x1:g}, {y1:g}) to ({x2:g}, {y2:g})"
+                         f" is not a {SUPPLY_LAYER} shape at the edge")
+            reach, tap = min((max(abs(x1 - tap[3]), abs(x2 - tap[3])), tap) for tap in taps if tap[0] == edge)
+            if reach > TAP_REACH:
+                sys.exit(f"pin_table: {pin['name']} shape x {x1:g} to {x2:g} lies {reach:g} um from the nearest"
+                         f" {edge} tap, more than {TAP_REACH:g} um")
+            points = [(x, y) for point_layer, x, y in sources.get(pin["name"], [])
+                      if point_layer == layer and x1 <= x <= x2 and y1 <= y <= y2]
+            if len(points) != 1:
+                sys.exit(f"pin_table: {len(points)} feed points of {toml_path} on the {pin['name']} shape"
+                         f" x {x1:g} to {x2:g}, y {y1:g} to {y2:g}")
+            used.add((pin["name"], layer, *points[0]))
+            rows.append((EDGES.index(edge), tap[3], x1, pin["name"], layer, edge,
+                         f"{number(x1)} to {number(x2)}", f"{number(y1)} to {number(y2)}",
+                         f"{tap[1]}/{tap[2]}", number(tap[3]), f"({number(points[0][0])}, {number(points[0][1])})"))
+    stray = [(net, *point) for net in sorted(sources) for point in sources[net]
+             if (net, *point) not in used]
+    if stray:
+        sys.exit(f"pin_table: feed points of {toml_path} on no supply pin shape: {stray}")
+    missing = [f"{edge} {numerator}/{denominator}" for edge, numerator, denominator, x in taps
+               for net in ("VDD", "VSS") if not any(row[3] == net and row[1] == x for row in rows)]
+    if missing:
+        sys.exit(f"pin_table: taps without a pin shape of each net: {', '.join(missing)}")
+    lines = table(("Net", "Layer", "Edge", "Pin x (um)", "Pin y (um)", "Tap", "Tap x (um)", "Feed point (um)"),
+                  [row[3:] for row in sorted(rows)])
 
-    with open(toml_path, "rb") as file:
-        sources = tomllib.load(file)["power"]["sources"]
-    taps = []
-    for net in sorted(sources):
-        for layer, x, y in sources[net]:
-            taps.append((net, layer, f"{x:g}", f"{y:g}"))
-    return lines + [""] + table(("Net", "Layer", "Tap x (um)", "Tap y (um)"), taps)
+    # Straps, now under the TopMetal2 obstruction, from the database that the
+    # configuration names (its DEF, written beside it)
+    straps_path = database.with_suffix(".def")
+    straps = supply_straps(straps_path, SUPPLY_LAYER)
+    strap_rows = []
+    opening_rows = []
+    for net in ("VSS", "VDD"):
+        centres = sorted({strap[0] for strap in straps[net]})
+        widths = sorted({strap[1] for strap in straps[net]})
+        pitch = {round(b - a, 3) for a, b in zip(centres, centres[1:])}
+        extent = (min(strap[2] for strap in straps[net]), max(strap[3] for strap in straps[net]))
+        strap_rows.append((net, SUPPLY_LAYER, len(centres), "/".join(number(value) for value in widths),
+                           "/".join(number(value) for value in sorted(pitch)) or "-",
+                           f"{number(centres[0])} to {number(centres[-1])}",
+                           f"x {number(extent[0])} to {number(extent[1])}"))
+        for centre in centres:
+            pieces = sorted((strap[2], strap[3]) for strap in straps[net] if strap[0] == centre)
+            covered = pieces[0][1]
+            for start, stop in pieces[1:]:
+                if start > covered:
+                    opening_rows.append((net, number(centre), f"{number(covered)} to {number(start)}"))
+                covered = max(covered, stop)
+    lines += ["", f"The straps are not pins: the {SUPPLY_LAYER} obstruction of the LEF covers them. As the",
+              f"database that {toml_path} names has them (its DEF,",
+              f"``{straps_path}``):", ""]
+    lines += table(("Net", "Layer", "Straps", "Width (um)", "Pitch (um)", "Centres y (um)", "Extent"), strap_rows)
+    lines += ["", "Each edge strap of the outer rail is opened around the inner rail's stub:", ""]
+    lines += table(("Net", "Strap centre y (um)", "Opened x (um)"), opening_rows)
+    return lines
 
 
 def obstruction_block(obstructions):
-    rows = [(layer, f"({x1:g}, {y1:g}) to ({x2:g}, {y2:g})") for layer, x1, y1, x2, y2 in obstructions]
+    rows = [(layer, f"({number(x1)}, {number(y1)}) to ({number(x2)}, {number(y2)})")
+            for layer, x1, y1, x2, y2 in obstructions]
     return table(("Layer", "Obstruction"), rows)
 
 
@@ -166,7 +278,7 @@ def replace(text, name, lines, source):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", default="build/handoff/rxfe_top/rxfe_top.lef")
-    parser.add_argument("--toml", default="signoff/rxfe_top.toml")
+    parser.add_argument("--toml", default="signoff/rxfe_top_eco.toml")
     parser.add_argument("--doc", default="doc/integration.rst")
     arguments = parser.parse_args()
 
@@ -174,7 +286,8 @@ def main():
     source = f"the LEF of {name} ({width:g} x {height:g} um)"
     text = Path(arguments.doc).read_text()
     text = replace(text, "pin map", pins_block(pins, width, height), source)
-    text = replace(text, "supply straps and taps", supply_block(pins, arguments.toml), source + " and " + arguments.toml)
+    text = replace(text, "supply straps and taps", supply_block(pins, arguments.toml, width, height),
+                   source + " and " + arguments.toml)
     text = replace(text, "obstructions", obstruction_block(obstructions), source)
     Path(arguments.doc).write_text(text)
     print(f"pin_table: {len(pins)} pins of {name} written into {arguments.doc}")
