@@ -69,16 +69,28 @@ Group position
 The three ``VDD`` TopMetal1 straps of a channel between two partitions (at
 x = 3561.8, 3574.4 and 3587.0 um in the middle channel) run the whole height
 of the core and carry the edge strap's current down the channel; they reach
-the edge strap only through TopVia2 cuts in it. An opening over a channel
-removes those cuts. The group is therefore centred on the tap position,
+the edge strap only through TopVia2 arrays in it. An opening over a channel
+removes those arrays, and a corridor Metal1 rail then bridges the orphaned
+strap to its neighbours. The group is therefore centred on the tap position,
 except where its opening would lie over a channel: then it moves off the
-channel by the least distance, west, so that its eastern outer stub lands
-over the channel and feeds those straps directly. This moves the middle
-north group 39.66 um west (centre 3540.34 um; its ``VDD`` pin covers the tap
-position, its ``VSS`` pin lies 25.16 to 54.16 um west of it). The other four
-groups are centred on their positions. Every pin shape lies within 100 um of
-its tap position. Moving the middle group east instead gave 13.94 mV and a
-corridor rail at 76.3%; west gave 13.83 mV and 66.2%.
+channel by the least distance to the west, so that its eastern outer stub
+lands over the channel and feeds those straps directly. This moves the
+middle north group 39.66 um west (centre 3540.34 um): its eastern ``VDD``
+shape covers the tap position, and its ``VSS`` pin lies 25.16 to 54.16 um
+west of it. The other four groups are centred on their positions. Every pin
+shape lies within 100 um of its tap position.
+
+Moving east would be shorter (39.18 um) but measured worse: 13.94 mV and a
+corridor rail at 76.3%, against 13.83 mV and 66.2% to the west. Keeping the
+group on the position with a narrower inner stub that fits between two
+TopVia2 arrays of the channel, so that only the array at x = 3574.4 um goes
+(inner stub 13.2 um, centred at 3575.4 um, the ``VSS`` pin still covering
+the position), failed: the corridor rail at (3555.45, 1425.06) carried
+116.6% of its limit (``runs/eco.rst``). No ``VSS`` pin that covers x = 3580
+um can cross the ``VDD`` edge strap without removing one of the channel's
+arrays, because the arrays there are 10.6 um apart. The middle north ``VSS``
+pin therefore stands off its position, and the ring's owner has to take the
+pin table of the integration notes as the tap geometry.
 
 Stub width
 ----------
@@ -107,7 +119,7 @@ south 3/4   VSS    35.83 mA                  19.28 + 17.48 mA
 run's drop analysis; ECO: the current at each feed point, from the drop
 analysis of this geometry with the 1.0 workload.) The largest, 37.43 mA,
 needs 3.34 um of TopMetal2. The width is set by the drop instead: a stub is
-64 to 96 um long, and at 0.0145 ohm per square (the technology LEF) a 96 um
+75.52 to 96.48 um long, and at 0.0145 ohm per square (the technology LEF) a 96 um
 stub of width W in um drops 0.0145 x 96 / W x 37 mA = 51.5 / W mV before
 the current reaches the grid, against 2.0 mV of headroom that the 1.0 top
 left to its 1.25% share of the drop. Every stub is 29 um wide, the widest
@@ -129,6 +141,27 @@ now). The TopVia2 arrays inside an opening go with the strap: 15 in all,
 three an opening.
 
 The group is 97 um wide: 29 + 5 + 29 + 5 + 29.
+
+Feeding every pin shape
+-----------------------
+
+The outer rail's pin at a tap has two shapes, one either side of the inner
+stub, and the drop analysis feeds both. In LEF the two shapes are ports of
+one pin, which a router may take as joined inside the block; they are not
+joined on TopMetal2 near the edge. The ring must connect every shape over
+its full width. With the feed at (3574.34, 1519) left out, the top's
+``VDD`` drop rose from 13.83 mV to 17.32 mV (1.444%, over the 1.25% share)
+and the corridor Metal1 rail at (3538.80, 1425.06) reached 225.5% of 70% of
+its limit. The integration notes state this.
+
+Limits
+------
+
+The drop is judged as a share of the nominal 1.2 V and the currents against
+the SG13G2 Process Specification's figures at 105 C (section 2.15), both as
+the rest of the project reads them; the specification's targets are at the
+slow corner (1.08 V, 125 C). At 1.08 V the top's 13.83 mV would be 1.28% of
+the supply, and no current figure here is derated to 125 C.
 
 Sign-off and views
 ------------------

@@ -3,17 +3,21 @@
 #
 # At each tap position of the specification, north at one sixth, one half
 # and five sixths of the die's width and south at one quarter and three
-# quarters, a VSS stub and a VDD stub run side by side from their straps to
-# the outline edge. The stub of the rail whose strap is not the one nearest
-# that edge crosses the edge strap of the other rail, which is opened there.
-# The TopVia2 cuts of the opened strap inside the opening go with it. The
-# supply pins become the stubs' ends at the edge: one pin a tap and rail.
-# Nothing but TopMetal2 shapes and TopVia2 cuts of the two supply nets
-# changes.
+# quarters, a group of three stubs runs from the straps to the outline edge.
+# The rail whose edge strap is not the one nearest that edge (the inner
+# rail) has the middle stub, which crosses the other rail's edge strap
+# through an opening in it; the other rail (the outer rail) has a stub on
+# each side. The TopVia2 arrays of the opened strap inside the opening go
+# with it. Each rail gets one pin a tap: its stubs' parts between the outer
+# edge strap and the edge. A group whose opening would lie over a channel
+# between two partitions moves off the channel, to the side that
+# RXFE_TAP_SHIFT names. Nothing but TopMetal2 shapes and TopVia2 arrays of
+# the two supply nets changes.
 #
 # Inputs (environment): RXFE_ECO_START (the 1.0 final database),
-# RESULTS_DIR (where 6_final.odb and 6_final.def go), RXFE_TAP_INNER_WIDTH,
-# RXFE_TAP_OUTER_WIDTH, RXFE_TAP_SPACE (um), and RCX_RULES for the extraction of 6_final.spef.
+# RESULTS_DIR (where 6_final.odb, 6_final.def and 6_final.spef go),
+# RXFE_TAP_INNER_WIDTH, RXFE_TAP_OUTER_WIDTH, RXFE_TAP_SPACE (um, multiples
+# of 0.01), RXFE_TAP_SHIFT (west or east), and RCX_RULES for the extraction.
 
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
@@ -41,6 +45,9 @@ set die_y2 [$die yMax]
 set die_width [expr {$die_x2 - $die_x1}]
 
 set inner_width [expr {round($inner_width_um * $dbu)}]
+if {$inner_width % 10 != 0} {
+  error "supply_taps: RXFE_TAP_INNER_WIDTH must be a multiple of 0.01 um, so that the centred stub's edges stay on the 5 nm grid"
+}
 set outer_width [expr {round($outer_width_um * $dbu)}]
 set space [expr {round($space_um * $dbu)}]
 # A stub's centre line on the manufacturing grid of 5 nm
@@ -96,6 +103,7 @@ for {set i 1} {$i < [llength $partitions]} {incr i} {
   lappend channels [list [lindex $partitions $i-1 1] [lindex $partitions $i 0]]
 }
 set shift_side [setting RXFE_TAP_SHIFT]
+if {$shift_side ni {west east}} { error "supply_taps: RXFE_TAP_SHIFT is '$shift_side', not west or east" }
 
 # Taps of the specification
 set taps {
