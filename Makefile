@@ -95,9 +95,11 @@ HANDOFF := build/handoff
 handoff: final-antenna eco-taps
 	HANDOFF_DIR=$(HANDOFF) scripts/handoff.sh
 
-# The check on three broken copies of the views must fail: a partition LEF
+# The check on four broken copies of the views must fail: a partition LEF
 # with a pin renamed, a top LEF whose outline is 10 um narrower than the die,
-# and a top LEF whose TopMetal2 obstruction covers the supply pins again.
+# a top LEF whose TopMetal2 obstruction covers the supply pins again, and one
+# whose TopMetal2 obstruction stops 5 um short of the pins' inner ends,
+# leaving real metal of the straps neither obstruction nor pin.
 .PHONY: handoff-bad
 handoff-bad:
 	test -s $(HANDOFF)/rxfe_antenna/rxfe_antenna.lef -a -s $(HANDOFF)/rxfe_top/rxfe_top.lef || \
@@ -108,9 +110,12 @@ handoff-bad:
 	sed -e 's/^\(  SIZE\) 7160 /\1 7150 /' $(HANDOFF)/rxfe_top/rxfe_top.lef > $(HANDOFF)/bad/rxfe_top.lef
 	sed -e 's/^    LAYER TopMetal2 ;$$/&\n     RECT  0 0 7160 1520 ;/' $(HANDOFF)/rxfe_top/rxfe_top.lef \
 	  > $(HANDOFF)/bad/rxfe_top_covered.lef
+	sed -e '/^  OBS/,/^  END$$/{s/ 64\.48 / 69.48 /g;s/ 1456\.48 / 1451.48 /g}' $(HANDOFF)/rxfe_top/rxfe_top.lef \
+	  > $(HANDOFF)/bad/rxfe_top_short.lef
 	for check in "rxfe_antenna:rxfe_antenna:^FAIL rxfe_antenna netlist ports: .*iq_valid_renamed" \
 	    "rxfe_top:rxfe_top:^FAIL rxfe_top LEF outline: LEF 7150 x 1520" \
-	    "rxfe_top:rxfe_top_covered:^FAIL rxfe_top LEF supply access: TopMetal2 obstruction over or within 5 um of a supply pin"; do \
+	    "rxfe_top:rxfe_top_covered:^FAIL rxfe_top LEF supply access: TopMetal2 obstruction over or within 5 um of a supply pin" \
+	    "rxfe_top:rxfe_top_short:^FAIL rxfe_top layout TopMetal2 under the LEF"; do \
 	  block=$${check%%:*}; rest=$${check#*:}; name=$${rest%%:*}; line=$${rest#*:}; \
 	  if $${PYTHON_EXE:-python3} scripts/handoff_check.py --handoff $(HANDOFF) --pdk $(PDK_ROOT) \
 	      --lef $$block=$(HANDOFF)/bad/$$name.lef > $(HANDOFF)/bad/$$name.log 2>&1; then \
@@ -119,7 +124,7 @@ handoff-bad:
 	  if ! grep -Eq "$$line" $(HANDOFF)/bad/$$name.log; then \
 	    echo "handoff-bad: the broken LEF $$name failed for another reason"; exit 1; fi; \
 	done
-	@echo "handoff-bad: the three broken LEFs caught"
+	@echo "handoff-bad: the four broken LEFs caught"
 
 clean:
 	rm -rf build/*

@@ -131,3 +131,86 @@ reading of the plan, after the first RTL.
      - After every core reset the reorder discards grid samples until the
        first ``grid_first``. The model follows the same rule.
      - partition ``reset``, top ``reset_core`` and ``midtraffic``
+
+Supply-tap ECO (release 1.1)
+----------------------------
+
+The plan of the metal-only ECO that brings the core ring's supply taps to
+the top's outline edge (``eco/README.rst``) was read against the
+requirements before its sign-off run, in a review pass with no part in the
+ECO: the grid, the current, the kit's TopMetal2 rules and the LEF that the
+chip reads. It had the requirements, the plan, the scripts, the sign-off
+configuration, the kit's rules and both databases, and ran the project's
+drop analysis and a replay of the deck's TopMetal2 rules on the ECO's GDS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 15
+     - The middle north group stands 39.66 um west of its tap position: its
+       ``VSS`` pin lies 25.16 to 54.16 um west of x = 3580 um, while the
+       other north ``VSS`` pins are centred on theirs. A ring built to the
+       positions alone would land its ``VSS`` tap on a ``VDD`` pin.
+     - serious (must be settled before the run)
+     - Not fixed. A centred group removes at least one TopVia2 array of the
+       channel's ``VDD`` straps, and the best centred trial (13.2 um inner
+       stub) left a corridor Metal1 rail at 116.6% of its limit. The pin
+       table of the integration notes is the tap geometry that the ring's
+       owner has to take; that agreement is open.
+     - ``runs/eco.rst`` (trials); ``make check-floorplan-top`` and the
+       hand-off check (every pin within 100 um of its position, both rails
+       at every tap); integration notes, supply table
+   * - 16
+     - The outer rail's two shapes at a tap are ports of one pin, so a
+       router may connect one; with the feed at (3574.34, 1519) left out the
+       top's ``VDD`` drop is 17.32 mV (1.444%, over the 1.25% share) and a
+       corridor Metal1 rail 225.5% of its bar.
+     - serious
+     - The integration notes require the ring to connect every pin shape
+       over its full width; the drop analysis feeds every shape.
+     - integration notes, supply section; no bad input of ``irem-top`` with
+       a feed left out has been added
+   * - 17
+     - The LEF's TopMetal2 openings reached 5 um past each pin's inner end,
+       leaving 15 pieces of real TopMetal2 (2,425 um2) neither obstruction
+       nor pin: a chip wire there would short to a strap.
+     - serious
+     - Openings end at the pin's inner end.
+     - ``make handoff``: the layout's TopMetal2 minus the LEF's obstruction
+       and supply pins must be empty, and the old LEF fails it
+   * - 18
+     - The DRC rules were cited from the process specification; they are in
+       the layout rules.
+     - minor
+     - Citations changed to the SG13G2 Layout Rules, sections 5.25 and 7.3.
+     - ``eco/README.rst``
+   * - 19
+     - The limits' conditions were not stated: currents at the 105 C figures,
+       the drop as a share of 1.2 V, while the targets are at 1.08 V and
+       125 C.
+     - note
+     - Stated in ``eco/README.rst`` ("Limits"), as the rest of the project
+       reads them; no run at 125 C derating or on 1.08 V.
+     - not covered by a run
+   * - 20
+     - ``eco-taps`` did not depend on its own makefile, and the feed points
+       in the sign-off configuration were pasted by hand; a width off the
+       10 nm step put a stub off the grid.
+     - minor
+     - ``eco-taps`` depends on its files and configuration, fails unless the
+       configuration's ``[power]`` sources are the ECO's pin shapes, and
+       refuses such widths.
+     - ``make eco-taps``; the check fails on another geometry's database
+       (``runs/eco.rst``)
+   * - 21
+     - Comments and records still described the first arrangement; stub
+       lengths were given as 64 to 96 um.
+     - minor
+     - Rewritten; stubs are 75.52 to 96.48 um.
+     - ``eco/supply_taps.tcl``, ``eco/README.rst``, integration notes

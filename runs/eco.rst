@@ -47,9 +47,32 @@ outer 20 um, inner 29 um, centred        16.668 mV     12.860 mV     227.4% FAIL
 29 um, middle north group moved west     13.826 mV     12.835 mV     66.2%
 (the ECO as built)                       1.152%        1.070%
 29 um, moved east, north inner 20 um     13.954 mV     13.080 mV     75.1%
+29 um, middle group on its position,     14.414 mV     13.263 mV     116.6% FAIL
+inner stub 13.2 um between two channel   1.201%        1.105%
+arrays (one array removed)
 =======================================  ============  ============  =============
 
 The failing trials all failed at the middle north tap: there the centred
 opening lay over the channel between the second and third partitions, whose
 three VDD TopMetal1 straps reach the edge strap only through TopVia2 cuts in
 it. Moved west, the group's eastern VDD stub lands on those straps.
+
+A centred middle group cannot keep all three channel arrays: they lie
+12.6 um apart, and an opening is at least 10 um plus its stub. With one
+array removed (the last trial) the corridor Metal1 rail at (3555.45,
+1425.06) carried 0.359 mA against 0.308 mA. The ECO therefore moves the
+middle north group west (``eco/README.rst``, "Group position").
+
+Per-shape feed currents of the ECO as built, from the trial's solution
+(the current into the network at each feed point's nodes; 125.5 mA a rail):
+VDD north 0.07 + 10.61, 4.34 + 28.92 and 10.56 + 0.08 mA, south 35.85 and
+35.07 mA; VSS north 8.78, 33.18 and 12.90 mA, south 15.47 + 18.39 and
+19.28 + 17.48 mA. The largest is 1.24 mA per um of a 29 um stub, 11% of
+70% of the limit. Worst items of the trial besides the Metal1 rail: TopVia1
+13.4%, TopMetal1 41.6%, TopVia2 20.5%, TopMetal2 25.9% (the south ``VDD``
+edge strap beside its stub, 34.76 mA in 12 um).
+
+Checks of the feed points: ``eco/power_sources.py --check`` passes on the
+ECO's database against ``signoff/rxfe_top_eco.toml`` and fails (exit 1,
+"the [power] sources ... are not the ECO's pins") on the last trial's
+database.

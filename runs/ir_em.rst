@@ -1,6 +1,34 @@
 IR drop and current density at 1.25 times peak power
 ====================================================
 
+The check (``make irem-antenna irem-top``) has run on several databases.
+Each section below names the databases and the power that it read; this
+table sums them up, at 1.25 times the workload's power, with the top's drop
+taken together with the partition's:
+
+=========================  ===================  ==========  ==========  ===============  =======
+Run                        Power, partition /   VDD drop    VSS drop    Worst Metal1     Verdict
+                           top in all           (2% limit)  (2% limit)  rail (of 70%)
+=========================  ===================  ==========  ==========  ===============  =======
+first check, 02:36 UTC     28.57 / 125.72 mW    1.251%      1.156%      97.0%            PASS
+(below)
+closure databases          27.63 / 120.0 mW     1.192%      1.123%      100.8%           FAIL
+(below)
+release 1.0 run            27.63 / 120.47 mW    1.137%      1.101%      71.1%            PASS
+(``runs/release.rst``)
+supply-tap ECO, trial on   27.63 / 120.47 mW    1.209%      1.146%      66.2%            PASS
+the released geometry      (1.0 release run's)
+(``runs/eco.rst``)
+=========================  ===================  ==========  ==========  ===============  =======
+
+The power figures are those of the sign-off run that each check read: the
+first check's power reports (28.57 mW and 125.72 mW) came from runs on
+earlier databases than the release's, which measured 27.63 mW and
+120.47 mW.
+
+First check
+-----------
+
 Run: ``make irem-antenna`` and ``make irem-top`` on 2026-12-24 from 02:36
 to 02:40 UTC, 2 threads, then ``make irem-maps``. ``make irem-bad`` ran from
 02:22 to 02:27 UTC on the same partition database. The scripts are those of
@@ -48,6 +76,8 @@ come from ``make irem-power-antenna`` and ``make irem-power-top``, which run
 ``test=workload`` in mode ``func`` from a simulation without cell delays, so
 glitch power is left out, and computes power at the typical corner (1.2 V,
 25 C) with every pin annotated.
+
+Power of the first check (its power reports, on the databases above):
 
 =============================  ===============  ===============
 Figure                         Partition        Top

@@ -106,8 +106,9 @@ for block in $blocks; do
 
   # The top's supply pins lie at the outline edge, where the chip's core ring
   # reaches them on TopMetal2, but write_abstract_lef obstructs TopMetal2
-  # over the whole block: the obstruction is opened around each supply pin
-  # shape, and OpenROAD reads the LEF back (scripts/lef_supply_access.py)
+  # over the whole block: the obstruction is opened at each supply pin shape,
+  # from its inner end to the edge and 5 um beside it, and OpenROAD reads the
+  # LEF back (scripts/lef_supply_access.py)
   if [ "$block" = rxfe_top ]; then
     session "$logs/lef_supply_access.log" "$openroad" -python -no_splash -exit scripts/lef_supply_access.py \
       --tech-lef "$tech_lef" "$dir/$block.lef"

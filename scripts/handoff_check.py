@@ -11,6 +11,11 @@ BLOCKS = ["rxfe_antenna", "rxfe_top"]
 CORNERS = ["slow", "typ", "fast"]
 MODES = ["func", "shift", "mbist"]
 SRAM_GDS = "ihp-sg13g2/libs.ref/sg13g2_sram/gds"
+# The kit's map of LEF/DEF layers and purposes to GDS layers and data types
+LAYER_MAP = "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map"
+# Purposes in that map whose GDS shapes are metal of the layer: drawn
+# (routing, pins, vias) and fill
+METAL_PURPOSES = {"NET", "FILL"}
 SHOWN = 6
 
 # The top's supply pins, which the chip's core ring reaches on TopMetal2 at
@@ -288,16 +293,71 @@ def edge_touched(rect, outline):
     return None
 
 
+def opening_of(rect, outline, clearance):
+    """The opening that the LEF's obstruction leaves at a supply pin shape, in
+    nm, as scripts/lef_supply_access.py cuts it: from the shape's inner end
+    (the end away from the edge that it touches) to that edge, and along the
+    edge the shape grown by clearance on each side, cut at the outline. None
+    for a shape that touches no edge."""
+    edge = edge_touched(rect, outline)
+    if edge is None:
+        return None
+    x1, y1, x2, y2 = (dbu(value) for value in rect)
+    left, bottom, right, top = (dbu(value) for value in outline)
+    if edge in ("north", "south"):
+        x1, x2 = max(x1 - clearance, left), min(x2 + clearance, right)
+    else:
+        y1, y2 = max(y1 - clearance, bottom), min(y2 + clearance, top)
+    return kdb.Box(*{"north": (x1, y1, x2, top), "south": (x1, bottom, x2, y2),
+                     "west": (left, y1, x2, y2), "east": (x1, y1, right, y2)}[edge])
+
+
+def metal_layers(pdk, layer):
+    """GDS (layer, data type) pairs that hold the metal of a layer, from the kit's layer map."""
+    path = pdk / LAYER_MAP
+    found = set()
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words or words[0].startswith("#") or words[0] != layer:
+            continue
+        if len(words) != 4 or not words[2].isdigit() or not words[3].isdigit():
+            raise Unparsed(f"{path}:{number}: line not understood: {line.strip()}")
+        if METAL_PURPOSES & set(words[1].split(",")):
+            found.add((int(words[2]), int(words[3])))
+    if not found:
+        raise Unparsed(f"{path}: no {' or '.join(sorted(METAL_PURPOSES))} purpose for {layer}")
+    return sorted(found)
+
+
+def read_gds_metal(path, block, pairs):
+    """The merged shapes of the given GDS layers under the block's cell, in nm."""
+    layout = kdb.Layout()
+    options = kdb.LoadLayoutOptions()
+    layer_map = kdb.LayerMap()
+    for index, (layer, datatype) in enumerate(pairs):
+        layer_map.map(kdb.LayerInfo(layer, datatype), index)
+    options.layer_map = layer_map
+    options.create_other_layers = False
+    layout.read(str(path), options)
+    cell = layout.cell(block)
+    if cell is None:
+        raise Unparsed(f"{path}: no cell {block}")
+    if round(layout.dbu * UNITS, 9) != 1:
+        raise Unparsed(f"{path}: grid of {layout.dbu} um")
+    region = kdb.Region()
+    for index in layout.layer_indexes():
+        region += kdb.Region(cell.begin_shapes_rec(index))
+    return region.merged()
+
+
+def first(region):
+    """The lowest, then leftmost, polygon of a region."""
+    return min(region.each(), key=lambda polygon: (polygon.bbox().bottom, polygon.bbox().left))
+
+
 def scaled(box):
     """A box in nm as (x1, y1, x2, y2) in um."""
     return [value / UNITS for value in (box.left, box.bottom, box.right, box.top)]
-
-
-def distance(a, b):
-    """Shortest distance between two rectangles in nm, 0 where they touch or overlap."""
-    dx = max(a.left - b.right, b.left - a.right, 0)
-    dy = max(a.bottom - b.top, b.bottom - a.top, 0)
-    return (dx * dx + dy * dy) ** 0.5
 
 
 def simple_tables(lines):
@@ -369,10 +429,11 @@ def read_lef_klayout(path, block):
             for index in layout.layer_indexes()}
 
 
-def check_supply_access(report, block, lef_path, pins, shapes, outline, die, doc):
+def check_supply_access(report, block, lef_path, pins, shapes, outline, die, doc, results, pdk):
     """The top's supply pins at the outline edge on TopMetal2, reachable
-    through the TopMetal2 obstruction, and as the document's supply table
-    gives them."""
+    through the TopMetal2 obstruction, the layout's TopMetal2 under that
+    obstruction or in those pins, and the pins as the document's supply
+    table gives them."""
     supplies = sorted(name for name, (_, use) in pins.items() if use in ("POWER", "GROUND"))
     pin_shapes = [(name, layer, rect) for name in supplies for layer, rect in shapes["pins"][name]]
 
@@ -388,44 +449,59 @@ def check_supply_access(report, block, lef_path, pins, shapes, outline, die, doc
                  f"touching no edge of the outline {shown(outline)}: {'; '.join(inside[:SHOWN])}" if inside else
                  f"each of the {len(pin_shapes)} shapes touches the outline on the {' or '.join(edges)} edge")
 
-    # Access through the obstruction
-    obstruction = [box_of(rect) for layer, rect in shapes["obstructions"] if layer == SUPPLY_LAYER]
+    # Access through the obstruction: none of it in the opening at a supply
+    # pin shape, which runs from the shape's inner end to the edge that it
+    # touches, SUPPLY_CLEARANCE wider than the shape on each side
+    obstruction_rects = [rect for layer, rect in shapes["obstructions"] if layer == SUPPLY_LAYER]
+    obstruction = region_of(obstruction_rects)
     clearance = dbu(SUPPLY_CLEARANCE)
-    nearest = None
+    openings = kdb.Region()
     blocked = []
     for name, layer, rect in pin_shapes:
-        if layer != SUPPLY_LAYER:
-            continue
-        pin_box = box_of(rect)
-        for box in obstruction:
-            gap = distance(pin_box, box)
-            if nearest is None or gap < nearest:
-                nearest = gap
-            if gap < clearance:
-                blocked.append(f"{name} at {shown(rect)}: obstruction {shown(scaled(box))}"
-                               f" {'overlaps it' if gap == 0 else f'at {gap / UNITS:.3f} um'}")
-    report.check(f"{block} LEF supply access", obstruction and not blocked,
-                 f"{SUPPLY_LAYER} obstruction over or within {SUPPLY_CLEARANCE:g} um of a supply pin: "
-                 f"{'; '.join(blocked[:SHOWN])}" if blocked else
-                 f"no {SUPPLY_LAYER} obstruction" if not obstruction else
-                 f"no {SUPPLY_LAYER} obstruction within {SUPPLY_CLEARANCE:g} um of a supply pin shape"
-                 f" (nearest {um(nearest / UNITS)} um)")
+        box = opening_of(rect, outline, clearance)
+        if layer != SUPPLY_LAYER or box is None:
+            continue  # failed above: off the layer or at no edge
+        openings.insert(box)
+        inside = obstruction & kdb.Region(box)
+        if not inside.is_empty():
+            blocked.append(f"{name} at {shown(rect)}: {inside.area() / UNITS ** 2:.1f} um2 of obstruction in its"
+                           f" opening {shown(scaled(box))}, first at {shown(scaled(first(inside).bbox()))}")
+    report.check(f"{block} LEF supply access", not obstruction.is_empty() and not openings.is_empty() and not blocked,
+                 f"{SUPPLY_LAYER} obstruction over or within {SUPPLY_CLEARANCE:g} um of a supply pin, in its opening"
+                 f" from its inner end to the edge: {'; '.join(blocked[:SHOWN])}"
+                 if blocked else f"no {SUPPLY_LAYER} obstruction" if obstruction.is_empty() else
+                 f"no {SUPPLY_LAYER} supply pin shape at an edge" if openings.is_empty() else
+                 f"no {SUPPLY_LAYER} obstruction in the openings at the {openings.count()} supply pin shapes, each"
+                 f" from the shape's inner end to the edge and {SUPPLY_CLEARANCE:g} um wider on each side")
 
     # TopMetal2 obstructed wherever the other layers are, but at the openings
     others = region_of([rect for layer, rect in shapes["obstructions"] if layer != SUPPLY_LAYER])
-    bounds = box_of(outline)
-    openings = kdb.Region()
-    for _, layer, rect in pin_shapes:
-        if layer == SUPPLY_LAYER:
-            openings.insert(box_of(rect).enlarged(clearance, clearance) & bounds)
-    uncovered = (others - openings) - region_of([rect for layer, rect in shapes["obstructions"]
-                                                 if layer == SUPPLY_LAYER])
+    uncovered = (others - openings) - obstruction
     report.check(f"{block} LEF {SUPPLY_LAYER} obstruction", not others.is_empty() and uncovered.is_empty(),
                  "no obstruction on the other layers" if others.is_empty() else
                  f"{uncovered.area() / UNITS ** 2:.1f} um2 left open beside the supply openings, first at "
-                 f"{shown(scaled(next(uncovered.each()).bbox()))}" if not uncovered.is_empty() else
-                 f"{len(obstruction)} rectangles cover the other layers' obstruction but for the"
-                 f" {openings.merged().count()} openings around the supply pins")
+                 f"{shown(scaled(first(uncovered).bbox()))}" if not uncovered.is_empty() else
+                 f"{len(obstruction_rects)} rectangles cover the other layers' obstruction but for the"
+                 f" {openings.merged().count()} openings at the supply pins")
+
+    # Every piece of TopMetal2 in the layout of the released database is
+    # under the LEF's obstruction or in one of its supply pin shapes:
+    # elsewhere the chip could route a wire of another net over it
+    gds = results / "6_final.gds"
+    pairs = metal_layers(pdk, SUPPLY_LAYER)
+    metal = read_gds_metal(gds, block, pairs)
+    supply_rects = [rect for _, layer, rect in pin_shapes if layer == SUPPLY_LAYER]
+    supply_pins = region_of(supply_rects)
+    bare = metal - obstruction - supply_pins
+    pieces = sorted((scaled(polygon.bbox()) for polygon in bare.each()), key=lambda rect: (rect[1], rect[0]))
+    report.check(f"{block} layout {SUPPLY_LAYER} under the LEF", not metal.is_empty() and bare.is_empty(),
+                 f"no {SUPPLY_LAYER} in {gds}" if metal.is_empty() else
+                 f"{bare.area() / UNITS ** 2:.1f} um2 of {SUPPLY_LAYER} in {gds} in {len(pieces)} pieces outside the"
+                 f" LEF's obstruction and supply pins, first {', '.join(shown(rect) for rect in pieces[:SHOWN])}"
+                 if pieces else
+                 f"{metal.area() / UNITS ** 2:.1f} um2 of {SUPPLY_LAYER} in {gds} (GDS "
+                 f"{', '.join(f'{layer}/{datatype}' for layer, datatype in pairs)}), all under the LEF's obstruction"
+                 f" or in its {len(supply_rects)} supply pin shapes")
 
     # KLayout reads the LEF back with the same TopMetal2 pins and obstruction
     read = read_lef_klayout(lef_path, block)
@@ -524,7 +600,7 @@ def check_block(report, handoff, block, lef_path, results, pdk, netlists, doc):
                  f" die ({die[0]:g}, {die[1]:g}) to ({die[2]:g}, {die[3]:g}) um")
     if block == SUPPLY_BLOCK:
         try:
-            check_supply_access(report, block, lef_path, lef_pins, lef_shapes, outline, die, doc)
+            check_supply_access(report, block, lef_path, lef_pins, lef_shapes, outline, die, doc, results, pdk)
         except (Unparsed, OSError, ValueError, RuntimeError) as error:
             report.check(f"{block} supply pins read", False, str(error))
 

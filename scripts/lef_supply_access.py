@@ -4,13 +4,16 @@ write_abstract_lef -bloat_occupied_layers obstructs every layer over the
 whole block, TopMetal2 included, and so covers the supply pins that the
 chip's core ring must reach on TopMetal2 at the outline edge. This script
 replaces the macro's TopMetal2 obstruction by rectangles that cover the same
-area less an opening around each supply pin shape (USE POWER or GROUND) on
-TopMetal2: the shape grown by CLEARANCE on every side and cut at the outline,
-so that it reaches the edge that the pin touches. The pin shapes are read
-from the LEF itself. The other layers' obstructions stay as they are. The LEF
-is then read back with OpenROAD's LEF reader on top of the kit's technology
-LEF, and the macro's TopMetal2 obstruction and supply pins as read there must
-be those written.
+area less an opening at each supply pin shape (USE POWER or GROUND) on
+TopMetal2. Each such shape touches one edge of the outline; its opening runs
+from the shape's inner end (the end away from that edge) to the edge, and
+along the edge it spans the shape grown by CLEARANCE on each side, cut at
+the outline. The opening stops at the inner end, because there the pin joins
+the block's own TopMetal2 (its straps), which the obstruction must keep
+covering. The pin shapes are read from the LEF itself. The other layers'
+obstructions stay as they are. The LEF is then read back with OpenROAD's LEF
+reader on top of the kit's technology LEF, and the macro's TopMetal2
+obstruction and supply pins as read there must be those written.
 
 Run: openroad -python -no_splash -exit scripts/lef_supply_access.py
      --tech-lef TECH_LEF LEF [--output LEF]
@@ -100,6 +103,27 @@ def read_macro(lines):
     if not obstruction_lines:
         fail(f"no {LAYER} obstruction")
     return macros[0], units, origin, outline, supplies, obstruction_lines
+
+
+def opening(pin, die, clearance, units):
+    """The opening of the obstruction at a pin shape (x1, y1, x2, y2) that
+    touches one edge of the die: from the shape's inner end to that edge,
+    the shape grown by clearance on each side along the edge, cut at the die.
+    All in integer units."""
+    x1, y1, x2, y2 = pin
+    left, bottom, right, top = die
+    edges = [edge for edge, touched in (("north", y2 == top), ("south", y1 == bottom),
+                                        ("west", x1 == left), ("east", x2 == right)) if touched]
+    if len(edges) != 1:
+        fail(f"supply pin shape {' '.join(microns(value, units) for value in pin)} touches "
+             f"{' and '.join(edges) or 'no'} edge of the outline {' '.join(microns(value, units) for value in die)},"
+             f" expected one")
+    if edges[0] in ("north", "south"):
+        x1, x2 = max(x1 - clearance, left), min(x2 + clearance, right)
+    else:
+        y1, y2 = max(y1 - clearance, bottom), min(y2 + clearance, top)
+    return {"north": (x1, y1, x2, top), "south": (x1, bottom, x2, y2),
+            "west": (left, y1, x2, y2), "east": (x1, y1, right, y2)}[edges[0]]
 
 
 def subtract(areas, holes):
@@ -205,8 +229,7 @@ def main():
     pins = [rect for _, layer, rect in supplies if layer == LAYER]
     if not pins:
         fail(f"no supply pin shape on {LAYER}")
-    openings = [(max(x1 - clearance, die[0]), max(y1 - clearance, die[1]),
-                 min(x2 + clearance, die[2]), min(y2 + clearance, die[3])) for x1, y1, x2, y2 in pins]
+    openings = [opening(pin, die, clearance, units) for pin in pins]
     obstruction = [to_units(rect_words(lines[number])) for number in obstruction_lines]
     opened = subtract(obstruction, openings)
     removed = area(obstruction) - area(opened)
@@ -222,8 +245,8 @@ def main():
 
     count, pin_count = read_back(output, arguments.tech_lef, macro, units, opened, supplies)
     print(f"lef_supply_access: {macro}: {LAYER} obstruction of {len(obstruction)} rectangles replaced by {count}, "
-          f"{removed / units ** 2:.1f} um2 opened around {len(pins)} supply pin shapes "
-          f"with {CLEARANCE:g} um clearance; {output} read back by OpenROAD with {pin_count} supply pin shapes")
+          f"{removed / units ** 2:.1f} um2 opened at {len(pins)} supply pin shapes, from each shape's inner end "
+          f"to the edge with {CLEARANCE:g} um beside it; {output} read back by OpenROAD with {pin_count} supply pin shapes")
 
 
 if __name__ == "__main__":
