@@ -233,3 +233,19 @@ corner. Overflow and DRC are given once routing exists.
      - 0
      - 0 (main and extra rules); LVS clean; 0 antenna nets
      - 385,074 (top's own cells), 983,944 (partition); release.rst
+   * - supply-tap ECO trials on the 1.0 top (``make eco-taps`` in folders of their own, drop analysis with the 1.0 workload)
+     - ECO database, own drop and current check
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not changed; eco.rst (seven trials; the middle north group moved west is the one built)
+   * - supply-tap ECO, layout groups (``--only drc,lvs,routing,antenna,grid,frozen``, -j 6)
+     - ECO GDS
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 (main and extra rules, 4,639 s); LVS clean; 0 antenna nets; frozen 19 of 19
+     - not changed; eco.rst

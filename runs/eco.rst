@@ -76,3 +76,86 @@ Checks of the feed points: ``eco/power_sources.py --check`` passes on the
 ECO's database against ``signoff/rxfe_top_eco.toml`` and fails (exit 1,
 "the [power] sources ... are not the ECO's pins") on the last trial's
 database.
+
+The ECO as built
+----------------
+
+``make eco-taps`` at 21:16 UTC on commit 33d1b84's scripts (the DEF equals
+the west-moved trial's byte for byte):
+
+::
+
+    supply_taps: north tap at x = 1193.335 um: group centre 1193.335 um (offset 0.000 um)
+    supply_taps: north tap at x = 3580.000 um: group centre 3540.340 um (offset -39.660 um)
+    supply_taps: north tap at x = 5966.665 um: group centre 5966.665 um (offset 0.000 um)
+    supply_taps: south tap at x = 1790.000 um: group centre 1790.000 um (offset 0.000 um)
+    supply_taps: south tap at x = 5370.000 um: group centre 5370.000 um (offset 0.000 um)
+    supply_taps: 5 straps opened, 15 TopVia2 arrays removed
+    power_sources: the [power] sources of signoff/rxfe_top_eco.toml are the ECO's 15 pin shapes
+
+Layout groups first
+~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rxfe_top_eco.toml -j 6 --only
+drc,lvs,routing,antenna,grid,frozen --out build/signoff/eco-layout``, 20:40
+to 22:00 UTC, on the same geometry:
+
+::
+
+    PASS  antenna      1 of 1 items passed, 46 s
+    PASS  grid         7 of 7 items passed, 90 s
+    PASS  frozen       19 of 19 items passed, 189 s
+            note: layer/TopMetal1: frozen.except allows 2 changes
+    PASS  routing      6 of 6 items passed, 305 s
+    PASS  lvs          10 of 10 items passed, 994 s
+    PASS  drc          3 of 3 items passed, 4639 s
+
+Before ``frozen.except`` was added, the same check failed on exactly the
+removed TopVia2 arrays, which carry a TopMetal1 enclosure:
+``fail layer/TopMetal1: 2 changes: VDD (via6_7_2000_12000_6_1_1960_1960 gone
+from 1181.4 1450.48), VSS (via6_7_2000_12000_6_1_1960_1960 gone from 1779.9
+70.48)``. With ``layers = ["TopMetal2"]`` (the layer that the ECO changes)
+it failed as it should, since ``layers`` names the layers held unchanged:
+``fail layer/TopMetal2: 2 changes: VDD (wire 12000 new at 60 1450.48), VSS
+(wire 12000 new at 60 70.48)``. ``nets_rerouted`` counts the two supply
+nets, whose wiring the ECO changes by design; its goal is at most 2.
+
+Drop and current, before and after
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make irem-power-top`` (``signoff run signoff/rxfe_top_eco.toml --only
+power``, 120.47 mW, the same as 1.0's) and then ``make irem-top
+IR_EM_TOP_POWER=build/signoff/irem-power-top/report.json`` at 22:08 UTC,
+against the 1.0 release run's ``irem-top``. At 1.25 times peak power, the
+partition's drop added:
+
+=====================  ========================  ========================
+Figure                 1.0 (taps on the straps)  1.1 (pins at the edge)
+=====================  ========================  ========================
+VDD drop, top          12.959 mV, 1.080%         13.826 mV, 1.152%
+VSS drop, top          12.290 mV, 1.024%         12.835 mV, 1.070%
+VDD, both levels       1.137%                    1.209%
+VSS, both levels       1.101%                    1.146%
+worst Metal1 rail      71.1%                     66.2%
+worst Via1 to Via4     9.6% (5 cuts)             9.4% (5 cuts)
+worst TopVia1          13.7%                     13.4%
+worst TopMetal1        40.2%                     41.6%
+worst TopVia2          19.8% (VSS)               20.5% (VDD, 3 cuts)
+worst TopMetal2        13.3%                     25.9% (south VDD strap
+                                                 beside its stub)
+=====================  ========================  ========================
+
+Every item passes (``IR EM PASS rxfe_top``); the new stubs carry at most
+35.85 mA in 29 um (11% of the bar) and the opened straps' ends are judged
+with the rest of the grid. The drop map of the ECO database is
+``doc/img/rxfe_top_drop.png`` (``make irem-maps``).
+
+Own checks on the ECO database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At 21:47 to 21:56 UTC: ``make check-floorplan-top`` passes (every placed-top
+item and the 13 supply items), ``make check-floorplan-top-bad`` fails all
+four broken copies as planted, ``make scan-sim-top`` passes (39 items: 38
+chains and coverage), ``make bist-gate`` passes (2 runs: good, all fail bits
+0; faulted, exactly the faulted SRAM), on the ECO's netlist, which is the 1.0
+top's.
