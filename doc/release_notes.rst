@@ -1,10 +1,88 @@
 Release notes
 =============
 
+Release 1.1 (not yet released)
+------------------------------
+
+Release 1.1 is release 1.0 with a metal-only ECO of the top that brings the
+chip's core ring's ten supply taps to the outline edge (``eco/README.rst``,
+``runs/eco.rst``). In 1.0 the three north ``VSS`` taps and the two south
+``VDD`` taps lay behind a TopMetal2 strap of the other rail, and the
+abstract obstructed TopMetal2 over the whole block, so the ring could not
+reach them. The RTL, constraints and flow scripts are those of 1.0; the
+partition is untouched. Its release run, one ``make signoff`` on a clean
+clone placed where ``signoff lock`` judges it, has not run yet: the figures
+below come from the ECO's runs on the build machine, on the 1.0 release
+run's databases.
+
+What changed
+~~~~~~~~~~~~
+
+- ``make eco-taps`` (``eco/supply_taps.tcl``) starts from the top's final
+  database and changes TopMetal2 and TopVia2 of the supply nets only. At
+  each tap a group of three 29 um stubs, 5 um apart, runs from the straps to
+  the edge: the inner rail's stub crosses the other rail's edge strap
+  through an opening, and the outer rail has a stub on each side. Each rail
+  has one pin a tap at the edge (the outer rail's of two shapes). The middle
+  north group stands 39.66 um west of its position, off the channel between
+  the second and third partitions. 15 TopVia2 arrays go with the openings.
+- The top that is signed off and handed off is the ECO's:
+  ``signoff/rxfe_top_eco.toml`` (with ``[frozen]`` against the 1.0 final
+  database and zero-change goals), ``make signoff``, ``make handoff`` and the
+  own checks read it. The LEF opens TopMetal2 at each supply pin, from its
+  inner end to the edge and 5 um beside it.
+- ``check-floorplan-top`` judges the supply pins at the edge (four broken
+  copies must fail), the hand-off check compares the LEF's supply pins with
+  the integration notes and the layout's TopMetal2 with the LEF, and the
+  ECO's feed points in the sign-off configuration must be its pin shapes.
+- ``signoff/pending`` is gone; ``tb/pending`` is the one list of open items,
+  and it holds none.
+
+ECO sign-off (build machine)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rxfe_top_eco.toml -j 6 --record`` on the ECO's
+database, 21:18 to 22:43 UTC on 2026-12-24 (``runs/eco.rst``):
+SIGNOFF PASS, 31 checks passed, ``lock`` among them (0 of 282 locked files
+missing or changed); ``rebuilt``, ``faults`` and ``record`` not applicable.
+
+- ``frozen``: netlist, placement, base layers, clock tree, ports, pin order,
+  outline and every layer from Metal1 to TopMetal1 unchanged (the removed
+  TopVia2 arrays' TopMetal1 enclosures excepted, by name of the two supply
+  nets); goals: 0 cells added, removed, resized or moved; 2 nets rerouted,
+  ``VDD`` and ``VSS``.
+- Timing as 1.0: setup +0.013 ns at slow in ``func`` and ``mbist``, hold
+  +0.051 ns at fast; ``clk`` insertion 4.587 / 2.964 / 2.070 ns at slow /
+  typical / fast, port skew 0.374 ns at slow (at most 0.5).
+- Drop at the workload (120.47 mW), fed at the new pins: 0.908% on ``VDD``
+  and 0.851% on ``VSS`` (at most 1.0%; 1.0: 0.864% and 0.820%).
+- DRC with the kit's main and extra rules: 0 markers (4,886 s); LVS clean,
+  with the partitions as black boxes on the strength of the partition's
+  run.
+- Own checks on the ECO's database: ``irem-top`` 1.209% and 1.146% over both
+  levels at 1.25 times peak power, worst wire a Metal1 rail at 66.2% of 70%
+  of its limit; ``check-floorplan-top`` and its four broken copies;
+  ``scan-sim-top``; ``bist-gate``; ``flat-timing`` in every mode at slow and fast (setup +0.013 ns,
+  hold +0.026 ns, every loaded net annotated);
+  ``make handoff`` (0 failed) and ``make handoff-bad`` (four broken LEFs
+  caught).
+
+Open
+~~~~
+
+- The release run of 1.1 has not run; neither has the 1.1 refresh of every
+  figure of the integration notes from it.
+- Tap geometry: the middle north ``VSS`` pin stands 25.16 to 54.16 um west of
+  its position; the ring's owner has to take the pin table of the
+  integration notes (``doc/design_review.rst``, finding 15).
+- The ring must connect all fifteen pin shapes over their full width; with
+  one shape left unfed the drop exceeds its share (finding 16).
+- The rest as in 1.0 below, except the supply taps.
+
 Release 1.0
 -----------
 
-Tag ``v1.0``, commit ``c238671``. The release run was ``make -j 2 signoff``
+Commit ``c238671``. The release run was ``make -j 2 signoff``
 on a clean clone of that commit with ``build/`` an empty folder, started at
 09:24 UTC on 2026-12-24 and ended at 13:23 UTC (3 hours 59 minutes) (``runs/release.rst``). Each
 flow stage ran at its pinned thread count (partition: 8 to placement, 6
@@ -68,5 +146,5 @@ Not signed off, and known weaknesses
 - Partition clock tree: 2,377 ``sg13g2_buf_16`` leaf buffers, the largest
   item of growth from synthesis (``runs/partition_growth.rst``).
 - Supply taps: the north ``VSS`` and south ``VDD`` taps lie behind a strap
-  of the other rail on TopMetal2; how the chip's ring reaches them is open
-  (``doc/integration.rst``).
+  of the other rail on TopMetal2, and the ring cannot reach them (fixed in
+  1.1).

@@ -249,3 +249,11 @@ corner. Overflow and DRC are given once routing exists.
      - 0
      - 0 (main and extra rules, 4,639 s); LVS clean; 0 antenna nets; frozen 19 of 19
      - not changed; eco.rst
+   * - released top: whole sign-off run of the ECO's database (``signoff run signoff/rxfe_top_eco.toml --record``, -j 6), then flat timing, ``irem-top``, ``check-floorplan-top``, scan, BIST and the hand-off on it
+     - SIGNOFF PASS (31 passed, lock among them); every own check on the top passes
+     - +0.013
+     - 0
+     - +0.051
+     - 0
+     - 0 (main and extra rules); LVS clean; 0 antenna nets; frozen: 0 cells added, removed, resized or moved
+     - 385,074 (unchanged); eco.rst

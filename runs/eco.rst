@@ -159,3 +159,85 @@ four broken copies as planted, ``make scan-sim-top`` passes (39 items: 38
 chains and coverage), ``make bist-gate`` passes (2 runs: good, all fail bits
 0; faulted, exactly the faulted SRAM), on the ECO's netlist, which is the 1.0
 top's.
+
+Whole sign-off run of the released top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rxfe_top_eco.toml -j 6 --record --out
+build/signoff/rxfe_top_eco``, 21:18 to 22:43 UTC, on commit 33d1b84 and the
+ECO's database of 21:17, with the partition's run of the 1.0 release run
+beside it (its figures are the top's rows named ``rxfe_top_eco`` in
+``runs/signoff.csv``):
+
+::
+
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  frozen       19 of 19 items passed, 227 s
+    PASS  slack        63 of 63 items passed, 287 s
+    PASS  ir           2 of 2 items passed, 786 s
+    PASS  lvs          10 of 10 items passed, 1010 s
+    PASS  mutants      2 of 2 items passed, 2336 s
+    PASS  drc          3 of 3 items passed, 4886 s
+    PASS  goals        8 of 8 items passed
+    SIGNOFF PASS rxfe_top_eco: 31 passed; not applicable: rebuilt, faults, record
+
+=======================  ====================  ====================
+Figure                   1.0 top (top run)     released top
+=======================  ====================  ====================
+setup, slow              +0.013 ns             +0.013003 ns
+hold, fast               +0.051 ns             +0.050758 ns
+``clk`` insertion, slow  4.587 ns              4.5867 ns
+``clk`` port skew, slow  0.374 ns              0.3736 ns
+power at the workload    120.47 mW             120.47 mW
+drop, VDD / VSS          0.864% / 0.820%       0.908% / 0.851%
+                         (fed on the straps)   (fed at the edge pins)
+DRC markers              0                     0 (main and extra rules)
+LVS                      clean                 clean
+=======================  ====================  ====================
+
+The timing figures agree to the picosecond: TopMetal2 carries no signal.
+The extraction on the ECO's database changes the total capacitance of 85 of
+19,316 nets of the top, by at most 0.15 fF or 0.074% (TopMetal1 wires under
+the openings and stubs, whose coupling to TopMetal2 changes).
+
+The ``lock`` check passed in this run because the work tree stands beside
+the specification's lock; the 1.0 release clone did not.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` (22:33 to 22:43 UTC) built every view of both levels, the
+top's from the ECO's database: ``handoff check: 0 failed``, among them the
+supply pins on TopMetal2 at the edge at the five taps, the LEF's TopMetal2
+obstruction open at each pin and covering all other TopMetal2 of the GDS,
+and the integration notes' supply table equal to the LEF. ``make
+handoff-bad``: the four broken LEFs caught.
+
+Reproducibility
+~~~~~~~~~~~~~~~
+
+``make eco-taps`` run again into another folder gives the same database and
+DEF byte for byte; the SPEF differs only in its date line and the GDS only
+in the time stamps of its structures. A clean clone of f9febb9 started
+``make -j 2 signoff`` at 20:44 UTC beside these runs; its partition's
+``5_2_route.odb`` equals the 1.0 release run's (sha256 ``bf183f44...``), and
+it was stopped at 22:16 UTC, in the partition's ECO, because it could not
+end before this work had to land. It is not a release run.
+
+Flat timing
+~~~~~~~~~~~
+
+``make flat-timing`` (22:45 to 22:55 UTC) on the netlists and SPEF that the
+released top's whole run and the partition's run exported:
+
+::
+
+    func_slow: PASS flat func slow: setup WNS 0.013 TNS 0.000, hold WNS 0.134 TNS 0.000, unannotated loaded nets 0
+    func_fast: PASS flat func fast: setup WNS 2.791 TNS 0.000, hold WNS 0.026 TNS 0.000, unannotated loaded nets 0
+    shift_slow: PASS flat shift slow: setup WNS 1.373 TNS 0.000, hold WNS 0.134 TNS 0.000, unannotated loaded nets 0
+    shift_fast: PASS flat shift fast: setup WNS 5.781 TNS 0.000, hold WNS 0.026 TNS 0.000, unannotated loaded nets 0
+    mbist_slow: PASS flat mbist slow: setup WNS 0.013 TNS 0.000, hold WNS 0.134 TNS 0.000, unannotated loaded nets 0
+    mbist_fast: PASS flat mbist fast: setup WNS 2.791 TNS 0.000, hold WNS 0.026 TNS 0.000, unannotated loaded nets 0
+
+``make irem-top`` with the whole run's own power report (22:45 UTC) gives
+the figures of the table above to the digit.

@@ -16,8 +16,9 @@ closure databases          27.63 / 120.0 mW     1.192%      1.123%      100.8%  
 (below)
 release 1.0 run            27.63 / 120.47 mW    1.137%      1.101%      71.1%            PASS
 (``runs/release.rst``)
-supply-tap ECO, trial on   27.63 / 120.47 mW    1.209%      1.146%      66.2%            PASS
-the released geometry      (1.0 release run's)
+released top after the     27.63 / 120.47 mW    1.209%      1.146%      66.2%            PASS
+supply-tap ECO, fed at the
+edge pins
 (``runs/eco.rst``)
 =========================  ===================  ==========  ==========  ===============  =======
 
