@@ -11,7 +11,7 @@ IR_EM_TOP_RESULTS ?= build/eco/rxfe_top/results/ihp-sg13g2/rxfe_top/base
 IR_EM_TOP_CONFIG ?= signoff/rxfe_top_eco.toml
 IR_EM = $(PYTHON) scripts/ir_em.py --stage $(IR_EM_STAGE) --threads $(IR_EM_THREADS)
 
-.PHONY: irem-antenna irem-top irem-bad irem-bad-drop irem-bad-current irem-bad-via irem-maps irem-power-antenna irem-power-top
+.PHONY: irem-antenna irem-top irem-bad irem-bad-drop irem-bad-current irem-bad-via irem-bad-feed irem-maps irem-power-antenna irem-power-top
 
 # Workload power of each level from the sign-off command. The check reads
 # the whole runs of make signoff by default, and fails without a report for
@@ -43,7 +43,7 @@ irem-maps:
 	$(IR_EM) --level rxfe_top --out $(IR_EM_DIR)/rxfe_top --drop-map doc/img/rxfe_top_drop.png
 
 # Bad inputs, each of which must fail
-irem-bad: irem-bad-drop irem-bad-current irem-bad-via
+irem-bad: irem-bad-drop irem-bad-current irem-bad-via irem-bad-feed
 
 # The partition at 20 times peak power must fail on its drop
 irem-bad-drop:
@@ -75,3 +75,20 @@ irem-bad-via:
 	if [ $$status -eq 0 ]; then echo "a rail on one Via1 cut passed the check"; exit 1; fi; \
 	grep -q "^Via1 .* FAIL .*, 1 cut$$" $(IR_EM_DIR)/bad-via/report.txt || \
 	  { echo "no Via1 failure on one cut"; exit 1; }
+
+# The released top fed at fourteen of its fifteen pin shapes must fail: the
+# configuration's VDD feed point on the east shape of the middle north pin
+# (3574.34, 1519) is left out, as if the ring did not reach that shape
+# (integration notes, "Supply"). Reads the top's power report and the
+# partition's result like irem-top.
+IR_EM_BAD_FEED := TopMetal2 3574.34 1519
+irem-bad-feed: $(IR_EM_DIR)/rxfe_antenna/summary.txt
+	mkdir -p $(IR_EM_DIR)
+	$(PYTHON) scripts/drop_feed.py $(IR_EM_TOP_CONFIG) $(IR_EM_BAD_FEED) > $(IR_EM_DIR)/bad-feed.toml
+	$(IR_EM) --level rxfe_top --power-report $(IR_EM_TOP_POWER) --out $(IR_EM_DIR)/bad-feed \
+	  --results $(IR_EM_TOP_RESULTS) --config $(IR_EM_DIR)/bad-feed.toml \
+	  --partition-summary $(IR_EM_DIR)/rxfe_antenna/summary.txt > $(IR_EM_DIR)/bad-feed.log 2>&1; \
+	status=$$?; cat $(IR_EM_DIR)/bad-feed.log; \
+	if [ $$status -eq 0 ]; then echo "the top fed at 14 of its 15 pin shapes passed the check"; exit 1; fi; \
+	grep -q "^VDD .* FAIL" $(IR_EM_DIR)/bad-feed/report.txt || \
+	  { echo "no VDD drop failure with a feed point left out"; exit 1; }
