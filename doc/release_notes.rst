@@ -1,19 +1,25 @@
 Release notes
 =============
 
-Release 1.1 (not yet released)
-------------------------------
+Release 1.1
+-----------
 
-Release 1.1 is release 1.0 with a metal-only ECO of the top that brings the
-chip's core ring's ten supply taps to the outline edge (``eco/README.rst``,
-``runs/eco.rst``). In 1.0 the three north ``VSS`` taps and the two south
-``VDD`` taps lay behind a TopMetal2 strap of the other rail, and the
-abstract obstructed TopMetal2 over the whole block, so the ring could not
-reach them. The RTL, constraints and flow scripts are those of 1.0; the
-partition is untouched. Its release run, one ``make signoff`` on a clean
-clone placed where ``signoff lock`` judges it, has not run yet: the figures
-below come from the ECO's runs on the build machine, on the 1.0 release
-run's databases.
+Commit ``389bd9b``. Release 1.1 is release 1.0 with a metal-only ECO of the
+top that brings the chip's core ring's ten supply taps to the outline edge
+(``eco/README.rst``, ``runs/eco.rst``). In 1.0 the three north ``VSS`` taps
+and the two south ``VDD`` taps lay behind a TopMetal2 strap of the other
+rail, and the abstract obstructed TopMetal2 over the whole block, so the ring
+could not reach them. The RTL, constraints and flow scripts are those of
+1.0; the partition is untouched.
+
+The release run was ``make -j 2 signoff`` on a clean clone of 389bd9b placed
+where ``signoff lock`` judges it, with ``build/`` an empty folder, started
+at 23:47 UTC on 2026-12-24 and ended at 04:53:57 UTC on 2026-12-25 (5 hours
+6 minutes), exit code 0 (``runs/release_1_1.rst``). It rebuilt the partition
+and the 1.0 top, ran the ECO, signed off the partition and the released top
+and ran the own checks on the released databases. Each flow stage ran at its
+pinned thread count (partition: 8 to placement, 6 after; top: 6), and each
+sign-off run at ``-j 8``.
 
 What changed
 ~~~~~~~~~~~~
@@ -38,45 +44,67 @@ What changed
 - ``signoff/pending`` is gone; ``tb/pending`` is the one list of open items,
   and it holds none.
 
-ECO sign-off (build machine)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Signed off
+~~~~~~~~~~
 
-``signoff run signoff/rxfe_top_eco.toml -j 6 --record`` on the ECO's
-database, 21:18 to 22:43 UTC on 2026-12-24 (``runs/eco.rst``):
-SIGNOFF PASS, 31 checks passed, ``lock`` among them (0 of 282 locked files
-missing or changed); ``rebuilt``, ``faults`` and ``record`` not applicable.
-
-- ``frozen``: netlist, placement, base layers, clock tree, ports, pin order,
-  outline and every layer from Metal1 to TopMetal1 unchanged (the removed
-  TopVia2 arrays' TopMetal1 enclosures excepted, by name of the two supply
-  nets); goals: 0 cells added, removed, resized or moved; 2 nets rerouted,
-  ``VDD`` and ``VSS``.
+- ``rxfe_antenna``: SIGNOFF PASS, 29 checks passed, ``lock`` among them;
+  ``frozen``, ``rebuilt``, ``levels``, ``faults`` and ``record`` not
+  applicable (its configuration holds no frozen table and no levels). Its
+  routed and final databases are bit for bit 1.0's. Figures as 1.0: setup
+  +0.044 ns at slow, hold +0.034 ns at fast, 53,858 cells at 63.5% of the
+  core, 27.63 mW at the workload, drop 0.061%, 0 DRC markers, LVS clean.
+- ``rxfe_top`` as released, after the ECO (``signoff/rxfe_top_eco.toml``):
+  SIGNOFF PASS, 31 checks passed, with the kit's extra DRC rules;
+  ``rebuilt``, ``faults`` and ``record`` not applicable. ``lock`` passed:
+  0 of 282 locked files missing or changed, 0 pending rows off the locked
+  list.
+- ``frozen`` against the 1.0 final database of the same run: netlist,
+  placement, base layers, clock tree, ports, pin order, outline and every
+  layer from Metal1 to TopMetal1 unchanged (the removed TopVia2 arrays'
+  TopMetal1 enclosures excepted, by name of the two supply nets); goals: 0
+  cells added, removed, resized or moved; 2 nets rerouted, ``VDD`` and
+  ``VSS``.
 - Timing as 1.0: setup +0.013 ns at slow in ``func`` and ``mbist``, hold
   +0.051 ns at fast; ``clk`` insertion 4.587 / 2.964 / 2.070 ns at slow /
   typical / fast, port skew 0.374 ns at slow (at most 0.5).
-- Drop at the workload (120.47 mW), fed at the new pins: 0.908% on ``VDD``
-  and 0.851% on ``VSS`` (at most 1.0%; 1.0: 0.864% and 0.820%).
-- DRC with the kit's main and extra rules: 0 markers (4,886 s); LVS clean,
-  with the partitions as black boxes on the strength of the partition's
-  run.
-- Own checks on the ECO's database: ``irem-top`` 1.209% and 1.146% over both
-  levels at 1.25 times peak power, worst wire a Metal1 rail at 66.2% of 70%
-  of its limit; ``check-floorplan-top`` and its four broken copies;
-  ``scan-sim-top``; ``bist-gate``; ``flat-timing`` in every mode at slow and fast (setup +0.013 ns,
-  hold +0.026 ns, every loaded net annotated);
-  ``make handoff`` (0 failed) and ``make handoff-bad`` (four broken LEFs
-  caught).
+- Power 120.5 mW at the workload. Drop fed at the new pins: 0.908% on
+  ``VDD`` and 0.851% on ``VSS`` (at most 1.0%; 1.0, fed on the straps:
+  0.864% and 0.820%).
+- DRC with the kit's main and extra rules: 0 markers (3,563 s); LVS clean,
+  with the partitions as black boxes on the strength of the partition's run.
+- Own checks, all passing on the released databases (``make own-checks`` in
+  the same run): both floorplan checks (the top's with the ten supply pins
+  at the edge) and their broken copies, scan shift (8 partition chains, 38
+  top chains), four-state reset, flat timing in every mode at slow and fast
+  (setup +0.013 ns, hold +0.026 ns, every loaded net annotated), IR drop and
+  current density at 1.25 times peak power (1.209% on ``VDD`` and 1.146% on
+  ``VSS`` over both levels against 2%, worst wire a Metal1 rail of the top at
+  66.2% of 70% of its limit), and BIST through the TAP on the routed
+  netlists (all fail bits 0; one faulted SRAM read exactly its bit).
+- In the same clone, beside the top's sign-off run: ``make handoff`` (0
+  failed), ``make handoff-bad`` (four broken LEFs caught) and the layout
+  pictures, equal to the committed ones.
+
+The ECO's own whole run on the build machine, on the 1.0 release run's
+databases (``runs/eco.rst``), gave the same figures; the ECO's database of
+the release run is bit for bit that run's.
 
 Open
 ~~~~
 
-- The release run of 1.1 has not run; neither has the 1.1 refresh of every
-  figure of the integration notes from it.
 - Tap geometry: the middle north ``VSS`` pin stands 25.16 to 54.16 um west of
   its position; the ring's owner has to take the pin table of the
   integration notes (``doc/design_review.rst``, finding 15).
 - The ring must connect all fifteen pin shapes over their full width; with
-  one shape left unfed the drop exceeds its share (finding 16).
+  one shape left unfed the drop exceeds its share (finding 16). A later
+  commit adds ``make irem-bad-feed``, which leaves one feed point out and
+  fails (``runs/ir_em.rst``).
+- Current limits at 105 C and the drop as a share of 1.20 V, not derated to
+  125 C and 1.08 V (finding 19).
+- Metal fill: none. A later commit adds ``make density``, the kit's
+  density rules on the hand-off layouts: the top fails the minimum
+  densities of Activ and Metal1 to TopMetal1 and passes every maximum one
+  (``doc/integration.rst``, "Blockages").
 - The rest as in 1.0 below, except the supply taps.
 
 Release 1.0

@@ -20,6 +20,11 @@ released top after the     27.63 / 120.47 mW    1.209%      1.146%      66.2%   
 supply-tap ECO, fed at the
 edge pins
 (``runs/eco.rst``)
+release 1.1 run            27.63 / 120.47 mW    1.209%      1.146%      66.2%            PASS
+(``runs/release_1_1.rst``)
+released top, one VDD      27.63 / 120.47 mW    1.500%      1.146%      225.5%           FAIL
+feed point left out (bad
+input, below)
 =========================  ===================  ==========  ==========  ===============  =======
 
 The power figures are those of the sign-off run that each check read: the
@@ -322,3 +327,25 @@ verdict                FAIL                  PASS
 The worst rail is still the north corridor's under the same cells, now with
 a quarter of its limit left. The trial keeps the old placement; the figures
 of the rebuilt top are those of the release run.
+
+Released top with one feed point left out
+-----------------------------------------
+
+The released top is fed at fifteen pin shapes, and the integration notes
+require the ring to connect every one of them. ``make irem-bad-feed``
+(``scripts/drop_feed.py``) writes the sign-off configuration's ``[power]``
+table without the ``VDD`` feed point at (3574.34, 1519), the east shape of
+the middle north pin, and runs ``irem-top`` with it. It must fail, and it
+does. Run at 23:48 UTC on 2026-12-24 on the ECO's database of ``runs/eco.rst``
+(sha256 ``49edca70...``, the release run's is equal), 2 threads, 129 s:
+
+::
+
+    VDD        17.324    1.444       1.25  FAIL    clkbuf_1_0_4_clk/VDD (3589.6800, 781.9520)
+    VSS        12.835    1.070       1.25  PASS    u_ant0/VSS (914.2800, 839.2010)
+    Metal1     VDD         0.6946         0.3080  225.5%  FAIL    (3538.80, 1425.06), 0.44 um wide
+    IR EM FAIL rxfe_top: VDD drop; Metal1 current
+
+The same point fed, the top reads 13.826 mV (1.152%) and 66.2%. The summed
+drop with the partition's (1.500%) stays under 2%, so the top's own share
+of 1.25% is what catches a missing feed.
