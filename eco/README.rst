@@ -23,15 +23,15 @@ sign-off's ``frozen`` check compares them with the start database.
 Files
 -----
 
-===========================  ====================================================
-``eco/supply_taps.tcl``      the ECO: stubs, openings, pins; writes the database,
-                             DEF and SPEF
-``eco/eco.mk``               ``make eco-taps``: the ECO, then the GDS through the
-                             flow's own GDS step, in ``build/eco/rxfe_top``
-``eco/power_sources.py``     prints the ``[power]`` table of
-                             ``signoff/rxfe_top_eco.toml`` from the ECO's pins
-``signoff/rxfe_top_eco.toml``  sign-off of the released top, with ``[frozen]``
-===========================  ====================================================
+==============================  ====================================================
+``eco/supply_taps.tcl``         the ECO: stubs, openings, pins; writes the database,
+                                DEF and SPEF
+``eco/eco.mk``                  ``make eco-taps``: the ECO, then the GDS through the
+                                flow's own GDS step, in ``build/eco/rxfe_top``
+``eco/power_sources.py``        prints the ``[power]`` table of
+                                ``signoff/rxfe_top_eco.toml`` from the ECO's pins
+``signoff/rxfe_top_eco.toml``    sign-off of the released top, with ``[frozen]``
+==============================  ====================================================
 
 Arrangement
 -----------

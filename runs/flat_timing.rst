@@ -109,23 +109,23 @@ flat minus view. At fast the two readings agree within 0.06 ns. At slow the
 view launches the outputs about 0.16 ns early (hold pessimistic, setup
 optimistic), and it takes inputs with too little setup.
 
-======  ==============================================  =========  ======  ======  ======
-Part    Path                                            Check      View    Flat    Diff
-======  ==============================================  =========  ======  ======  ======
-u_ant3  ``gsm_out_data[31]`` to GSM FIFO 3, entry 3     hold slow  -0.080  +0.086  +0.166
-u_ant3  ``grid_out_data[28]`` to ``near_word[28]``      hold slow  -0.045  +0.113  +0.158
-u_ant3  ``grid_out_data[28]`` to ``near_word[28]``      hold fast  -0.072  -0.056  +0.016
-u_ant3  ``cfg_rdata[3]`` to ``response_rdata[3]``       setup slow +2.268  +2.061  -0.207
-u_ant3  FIFO 3 ``in_ready`` to ``gsm_out_ready``        hold slow  +2.637  +2.607  -0.030
-u_ant3  FIFO 3 ``in_ready`` to ``gsm_out_ready``        hold fast  +1.083  +1.054  -0.029
-u_ant3  FIFO 3 ``in_ready`` to ``gsm_out_ready``        setup slow +2.532  +2.003  -0.529
-u_ant0  ``grid_out_data[16]`` to ``near_word[16]``      hold slow  +0.164  +0.331  +0.167
-u_ant0  ``grid_out_data[16]`` to ``near_word[16]``      hold fast  +0.054  +0.064  +0.010
-u_ant0  ``status_flags[2]`` to ``response_rdata[0]``    setup slow +4.483  +4.234  -0.249
-u_ant0  ``cfg_wdata[3]`` to ``write_data[3]``           hold slow  +1.808  +1.802  -0.006
-u_ant0  ``cfg_wdata[9]`` to ``write_data[9]``           hold fast  +0.660  +0.608  -0.052
-u_ant0  FIFO 0 ``in_ready`` to ``gsm_out_ready``        setup slow +2.084  +1.556  -0.528
-======  ==============================================  =========  ======  ======  ======
+======  ==============================================  ==========  ======  ======  ======
+Part    Path                                            Check       View    Flat    Diff
+======  ==============================================  ==========  ======  ======  ======
+u_ant3  ``gsm_out_data[31]`` to GSM FIFO 3, entry 3     hold slow   -0.080  +0.086  +0.166
+u_ant3  ``grid_out_data[28]`` to ``near_word[28]``      hold slow   -0.045  +0.113  +0.158
+u_ant3  ``grid_out_data[28]`` to ``near_word[28]``      hold fast   -0.072  -0.056  +0.016
+u_ant3  ``cfg_rdata[3]`` to ``response_rdata[3]``       setup slow  +2.268  +2.061  -0.207
+u_ant3  FIFO 3 ``in_ready`` to ``gsm_out_ready``        hold slow   +2.637  +2.607  -0.030
+u_ant3  FIFO 3 ``in_ready`` to ``gsm_out_ready``        hold fast   +1.083  +1.054  -0.029
+u_ant3  FIFO 3 ``in_ready`` to ``gsm_out_ready``        setup slow  +2.532  +2.003  -0.529
+u_ant0  ``grid_out_data[16]`` to ``near_word[16]``      hold slow   +0.164  +0.331  +0.167
+u_ant0  ``grid_out_data[16]`` to ``near_word[16]``      hold fast   +0.054  +0.064  +0.010
+u_ant0  ``status_flags[2]`` to ``response_rdata[0]``    setup slow  +4.483  +4.234  -0.249
+u_ant0  ``cfg_wdata[3]`` to ``write_data[3]``           hold slow   +1.808  +1.802  -0.006
+u_ant0  ``cfg_wdata[9]`` to ``write_data[9]``           hold fast   +0.660  +0.608  -0.052
+u_ant0  FIFO 0 ``in_ready`` to ``gsm_out_ready``        setup slow  +2.084  +1.556  -0.528
+======  ==============================================  ==========  ======  ======  ======
 
 The view is exact for what it assumes: the partition alone, with the flow's
 SPEF and an ideal edge at ``clk``, gives 2.822 ns from ``clk`` to

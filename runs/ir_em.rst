@@ -17,11 +17,11 @@ closure databases          27.63 / 120.0 mW     1.192%      1.123%      100.8%  
 release 1.0 run            27.63 / 120.47 mW    1.137%      1.101%      71.1%            PASS
 (``runs/release.rst``)
 released top after the     27.63 / 120.47 mW    1.209%      1.146%      66.2%            PASS
-supply-tap ECO, fed at the
-edge pins
+supply-tap ECO, fed at
+the edge pins
 (``runs/eco.rst``)
 release 1.1 run            27.63 / 120.47 mW    1.209%      1.146%      66.2%            PASS
-(``runs/release_1_1.rst``)
+(``release_1_1.rst``)
 released top, one VDD      27.63 / 120.47 mW    1.500%      1.146%      225.5%           FAIL
 feed point left out (bad
 input, below)
