@@ -116,11 +116,12 @@ partition ``6_final.odb``                   ``6157512111a0196d``
 released top, ECO ``6_final.odb``           ``49edca70d04def20``
 ==========================================  ==============================
 
-The partition's and the 1.0 top's equal the 1.0 release run's, and the
-ECO's equals the one that ``runs/eco.rst`` signed off, so the figures of
-both records agree to the last digit. ``scripts/release_figures.py`` on this run's build and on the build
-machine's prints the same lines but for the lock items (not applicable to
-the partition there) and the stage and DRC times.
+The partition's and the 1.0 top's equal the 1.0 release run's, and the ECO's
+equals the one that ``runs/eco.rst`` signed off, so the figures of both
+records agree to the last digit. ``scripts/release_figures.py`` on this
+run's build and on the build machine's prints the same lines but for the
+lock items (not applicable to the partition there) and the stage and DRC
+times.
 
 After the run
 -------------
@@ -138,11 +139,12 @@ on the equal database (``runs/eco.rst``).
 Density rules
 ~~~~~~~~~~~~~
 
-``make density-antenna density-top`` (4 threads) ran on the hand-off layouts
-that ``make handoff`` had built from the build machine's databases, equal
-to this run's (above), from 23:52 to 23:58 and from 00:05 to 00:47 UTC.
-``run_drc.py --density_only`` of the kit, tabulated by
-``scripts/density_table.py``; the target fails at both levels:
+The kit's ``run_drc.py --density_only`` (4 threads) ran on the hand-off
+layouts that ``make handoff`` had built from the build machine's databases,
+equal to this run's (above): the partition's from 23:52 to 23:58 UTC by hand,
+with the command that ``make density-antenna`` now gives, and the top's from
+00:05 to 00:47 UTC through ``make density-top``. ``scripts/density_table.py``
+tabulates each, and both fail:
 
 ::
 
