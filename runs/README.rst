@@ -273,3 +273,11 @@ corner. Overflow and DRC are given once routing exists.
      - not changed
      - minimum densities fail without fill (top: Activ 31.1%, Metal1 to Metal5 8.7% to 24.5%, TopMetal1 12.2%); every maximum and slit rule passes
      - not changed; release_1_1.rst
+   * - ``make irem-bad-feed``: the released top with one VDD feed point left out (bad input of the IR/EM check)
+     - ECO database, own drop and current check
+     - not timed
+     - not timed
+     - not timed
+     - not changed
+     - not run; fails as it must (VDD 1.444% of the top's 1.25%, a Metal1 rail at 225.5%)
+     - not changed; ir_em.rst
