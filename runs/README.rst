@@ -257,22 +257,6 @@ corner. Overflow and DRC are given once routing exists.
      - 0
      - 0 (main and extra rules); LVS clean; 0 antenna nets; frozen: 0 cells added, removed, resized or moved
      - 385,074 (unchanged); eco.rst
-   * - release 1.1: ``make -j 2 signoff`` on a clean clone of 389bd9b placed where the lock is judged (partition 8/6 threads, top 6, sign-off -j 8)
-     - GDS of both levels and of the released top, whole sign-off runs of the partition and the released top and every own check (SIGNOFF PASS at both, ``lock`` judged)
-     - +0.013 (top), +0.044 (partition)
-     - 0
-     - +0.051 (top), +0.034 (partition)
-     - 0
-     - 0 (main and extra rules); LVS clean; 0 antenna nets; frozen 19 of 19
-     - 385,074 (top's own cells), 983,944 (partition); release_1_1.rst
-   * - density rules of the kit on the hand-off layouts (``make density``, 4 threads), after the ECO's build-machine runs
-     - hand-off GDS
-     - not timed
-     - not timed
-     - not timed
-     - not changed
-     - minimum densities fail without fill (top: Activ 31.1%, Metal1 to Metal5 8.7% to 24.5%, TopMetal1 12.2%); every maximum and slit rule passes
-     - not changed; release_1_1.rst
    * - ``make irem-bad-feed``: the released top with one VDD feed point left out (bad input of the IR/EM check)
      - ECO database, own drop and current check
      - not timed
@@ -281,3 +265,19 @@ corner. Overflow and DRC are given once routing exists.
      - not changed
      - not run; fails as it must (VDD 1.444% of the top's 1.25%, a Metal1 rail at 225.5%)
      - not changed; ir_em.rst
+   * - density rules of the kit on the hand-off layouts (``make density``, 4 threads), after the ECO's build-machine runs
+     - hand-off GDS
+     - not timed
+     - not timed
+     - not timed
+     - not changed
+     - minimum densities fail without fill (top: Activ 31.1%, Metal1 to Metal5 8.7% to 24.5%, TopMetal1 12.2%); every maximum and slit rule passes
+     - not changed; release_1_1.rst
+   * - release 1.1: ``make -j 2 signoff`` on a clean clone of 389bd9b placed where the lock is judged (partition 8/6 threads, top 6, sign-off -j 8)
+     - GDS of both levels and of the released top, whole sign-off runs of the partition and the released top and every own check (SIGNOFF PASS at both, ``lock`` judged)
+     - +0.013 (top), +0.044 (partition)
+     - 0
+     - +0.051 (top), +0.034 (partition)
+     - 0
+     - 0 (main and extra rules); LVS clean; 0 antenna nets; frozen 19 of 19
+     - 385,074 (top's own cells), 983,944 (partition); release_1_1.rst
