@@ -123,6 +123,8 @@ Offset          Name         Access  Reset  Contents
 0x80 + 16c+4j   LMS_WEIGHT   RO      0      weight j of carrier c, Q15, I in 15:0 and Q in 31:16
 ==============  ===========  ======  =====  ========================================================
 
+Bits outside the listed fields read 0 and ignore writes.
+
 Top registers (APB)
 -------------------
 
@@ -197,6 +199,8 @@ Top registers (APB)
      -
      - write to offset o (0x00 to 0xFF) of all four; a read gives ``pslverr``
 
+Bits outside the listed fields read 0 and ignore writes.
+
 Any other address, including POWER of a carrier at or above ``CARRIERS`` and
 the range 0x800 to 0xBFF, completes with ``pslverr`` and reads 0. A write to a
 read-only register is ignored without an error. While the core is in reset
@@ -217,6 +221,9 @@ partition read                                                      9
 broadcast read, range 0x800 to 0xBFF (``pslverr``)                  7
 any access while the core is in reset (``pslverr``)                 3
 ==================================================================  ===========
+
+A transfer whose setup phase directly follows the previous transfer's
+``pready`` cycle can take one cycle more.
 
 TAP user register
 -----------------
@@ -249,12 +256,17 @@ Where requests meet
 Case                                                         Outcome
 ===========================================================  ======================================================
 write 1 to a STATUS flag in the cycle the hardware sets it   the flag stays set
-write to DROPPED in the cycle a sample is dropped            the count becomes 1
+write to DROPPED in the cycle a sample is dropped            a read or write of ``DROPPED`` in ``cfg_`` cycle n takes in,
+                                                             or clears, the samples dropped at the pins up to cycle
+                                                             n - 2; one dropped at the pins in cycle n - 1 counts after
+                                                             it, so the count becomes 1
 write to a partition register from APB and the broadcast     APB accesses are serial, so the later one wins
 write to NCO_FREQ of a running carrier                       new word from the next accepted sample, phase continuous
 write to LMS_STEP of a running carrier                       from the next weight update
 CARRIER_EN bit set, cleared and set again before activation  clearing restarts; activation follows the last clear
-CARRIER_EN bit cleared while the carrier is active           the carrier stops at the next frame phase 0
+CARRIER_EN bit cleared while the carrier is active           the carrier stops at the next accepted sample of frame
+                                                             phase 0 if its bit is still clear then; set again before
+                                                             that, it runs on
 PRB_MASK_LO or _HI written while a symbol leaves             no effect on any symbol until PRB_MASK_COMMIT
 PRB_MASK_COMMIT twice within one symbol                      the later value is used from the next symbol
 write to POWER_WINDOW while windows run                      every window restarts, POWER keeps its value
@@ -271,7 +283,7 @@ Reset values at the ports
 =====================  ==============================================  ===================================================
 Reset                  Ports during the reset                          First cycle after
 =====================  ==============================================  ===================================================
-``rst_n``              ``lte_*``, ``gsm_t*`` valid low, data zero;     outputs stay idle; I/Q dropped for 64 cycles while
+``rst_n``              every ``lte_*`` and ``gsm_t*`` output 0;        outputs stay idle; I/Q dropped for 64 cycles while
                        APB accesses end with ``pslverr``;              the delay lines clear; grid discarded until
                        Update-DR ignored                               ``grid_first``; APB works once the ``pclk`` side has
                                                                        seen the release (at most 5 ``pclk`` cycles)

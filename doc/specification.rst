@@ -91,7 +91,9 @@ Each carrier c has a 32-bit phase accumulator P and frequency word F (register
 sample and then sets P = P + F modulo 2^32. The first sample of an active
 carrier uses φ = 0. A write to ``NCO_FREQ`` of a running carrier takes effect
 at the next accepted sample with the accumulator left as it is, so the phase
-stays continuous. The carrier offset is F / 2^32 x 15.36 MHz, and the mixer
+stays continuous. For a ``cfg_`` write in cycle n, carrier c uses the new word
+from the first sample accepted in cycle n + 2 - c or later, because the mixer
+reaches carrier c c cycles after it accepts a sample. The carrier offset is F / 2^32 x 15.36 MHz, and the mixer
 shifts it down to DC.
 
 Sine and cosine come from a quarter-wave table of 256 entries
@@ -557,10 +559,10 @@ While it is low:
 Inside each partition the reset passes through a two-stage ``reset_sync``
 once more, so that the reset tree has a whole cycle. Counting the first rising
 edge that sees the partition's ``rst_n`` high as edge 1, the units leave reset
-at edge 3 (the configuration registers at edge 1), inputs are ignored at edges
-1 and 2, the delay lines are cleared while I/Q samples are dropped and counted
-at edges 3 to 65, and the first I/Q sample is accepted at edge 66. The reorder
-waits for ``grid_first``. Its minimum
+at edge 3 (the configuration registers at edge 1), and the delay lines are
+cleared at edges 3 to 65. A sample at the pins at edges 1 and 2 is ignored,
+one at edges 3 to 65 is dropped and counted, and the one at the pins at edge
+66 is the first accepted. The reorder waits for ``grid_first``. Its minimum
 length is 48 ``clk`` cycles (408 ns), so that the TAP register's synchronizer
 sees it (at most three ``tck`` cycles, 300 ns) and the APB side sees it and
 withdraws a pending request (at most four ``pclk`` cycles, 80 ns).
