@@ -2,9 +2,13 @@
 
 create_clock -name clk -period 50.0 [get_ports clk]
 
-# Shift holds the chains in shift and the clock gates open.
+# Scan test at 20 MHz: shift and capture cycles alike. test_mode is static
+# through a test (set before it, held to its end), so it is a constant here
+# and opens the clock gates. scan_en is timed: it switches the scan muxes
+# between shift and capture inside the test cycle, so its network's setup and
+# hold at every scan flop are checked at 50 ns against its port budget below,
+# and with it both the shift paths and the capture paths.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source constraints/rxfe_antenna_electrical.sdc
 

@@ -4,12 +4,15 @@ create_clock -name clk -period 50.0 [get_ports clk]
 create_clock -name pclk -period 50.0 [get_ports pclk]
 create_clock -name tck -period 50.0 [get_ports tck]
 
-# Shift holds the chains in shift, the clock gates open and the reset
-# synchronizers bypassed.
+# Scan test at 20 MHz, shift and capture cycles alike. test_mode is static
+# through a test, so it is a constant here: the clock gates open and the
+# reset synchronizers bypassed. scan_en is timed, since it switches the scan
+# muxes between shift and capture within the test cycle, and with it both
+# the shift paths and the capture paths.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source constraints/rxfe_top_electrical.sdc
+set ::rxfe_crossing_registers 1
 source constraints/rxfe_top_crossings.sdc
 
 # Port budgets, 40% of 50 ns on every port, against the core clock, or the

@@ -527,7 +527,7 @@ setup and 50 ps for hold in every mode.
 Mode       What runs                                           Clocks
 =========  ==================================================  ======================================
 ``func``   normal operation                                    all three at their own period
-``shift``  scan shift, ``scan_en`` = 1, ``test_mode`` = 1      all three at 50 ns (20 MHz)
+``shift``  scan shift and capture, ``test_mode`` = 1           all three at 50 ns (20 MHz)
 ``mbist``  memory BIST at speed, through the TAP               ``clk`` 8.51, ``tck`` 100, ``pclk`` 20 ns
 =========  ==================================================  ======================================
 

@@ -104,7 +104,13 @@ module apb_slave (
     end
   end
 
-  // Held request
+  // Held request. It has no reset: presetn must not change what the core may
+  // be taking on its synchronized request. It changes only in the setup phase
+  // of a transfer, which cannot come before the APB reset has been released
+  // (at least four pclk edges after presetn falls, at its minimum length),
+  // while the core takes a request at most two clk edges after the first
+  // stage of its synchronizer has seen it, and that stage can see it only
+  // before presetn lowers it.
   logic setup_clk;
 
   clock_gate u_setup_gate (
@@ -114,16 +120,10 @@ module apb_slave (
     .gclk      (setup_clk)
   );
 
-  always_ff @(posedge setup_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      request_address <= '0;
-      request_write   <= 1'b0;
-      request_wdata   <= '0;
-    end else begin
-      request_address <= paddr[11:2];
-      request_write   <= pwrite;
-      request_wdata   <= pwdata;
-    end
+  always_ff @(posedge setup_clk) begin
+    request_address <= paddr[11:2];
+    request_write   <= pwrite;
+    request_wdata   <= pwdata;
   end
 
   // Response

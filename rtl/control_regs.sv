@@ -183,7 +183,7 @@ module control_regs #(
   always_comb begin
     top_rdata = ({32{selected.id}}          & ID_VALUE)
               | ({32{selected.status}}      & status_word)
-              | ({32{selected.bist_fail}}   & {20'd0, bist_fail})
+              | ({32{selected.bist_fail}}   & {20'd0, bist_fail & {12{bist_done}}})
               | ({32{selected.mask_low}}    & mask_low)
               | ({32{selected.mask_high}}   & {14'd0, mask_high})
               | ({32{selected.active_low}}  & active_mask[31:0])
@@ -219,6 +219,12 @@ module control_regs #(
     next_rdata = '0;
     next_error = 1'b0;
     case (state)
+      IDLE: begin
+        // A request held over a core reset is acknowledged as an error
+        // without being performed; the acknowledge rises at this edge.
+        respond    = synchronized_request & ~request_rise & ~acknowledge;
+        next_error = 1'b1;
+      end
       DECODE: begin
         case (region)
           REGION_TOP: begin
@@ -333,16 +339,14 @@ module control_regs #(
     .gclk      (response_clk)
   );
 
-  // The error bit leaves reset set, so a request that was held over a core
-  // reset is acknowledged as an error without being performed.
-  always_ff @(posedge response_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      response_rdata <= '0;
-      response_error <= 1'b1;
-    end else begin
-      response_rdata <= next_rdata;
-      response_error <= next_error;
-    end
+  // It has no reset: rst_n must not change a response that the APB slave may
+  // still take on its synchronized acknowledge. It changes only in the cycle
+  // that raises the acknowledge, whose previous rise the APB slave has seen
+  // fall (or, after a core reset, which has held the acknowledge low for at
+  // least its minimum length of 48 cycles).
+  always_ff @(posedge response_clk) begin
+    response_rdata <= next_rdata;
+    response_error <= next_error;
   end
 
   // PRB mask

@@ -52,22 +52,24 @@ module mbist_controller (
     end
   end
 
-  // Result, taken once when every engine is done
+  // Result, taken once when every engine is done, in the cycle that raises
+  // done. It has no reset: the core reset clears done at once, while the TAP
+  // user register may still take the fail bits under its synchronized done
+  // for two tck edges, so they hold until the next BIST's result. The enable
+  // uses busy, which is already low when a reset comes after the result, so
+  // the clearing of the engines' done bits cannot open it. Readers mask the
+  // bits with done (the TAP with its synchronized done, BIST_FAIL with done).
   logic result_clk;
 
   clock_gate u_result_gate (
     .clk       (clk),
-    .enable    (all_done & ~done),
+    .enable    (all_done & busy),
     .test_mode (test_mode),
     .gclk      (result_clk)
   );
 
-  always_ff @(posedge result_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      fail <= '0;
-    end else begin
-      fail <= mbist_fail;
-    end
+  always_ff @(posedge result_clk) begin
+    fail <= mbist_fail;
   end
 
 endmodule

@@ -71,16 +71,22 @@ from = ["rst_n", "presetn", "trst_n"]
 reason = "each reset asserts asynchronously and is released through its own reset_sync; in shift the tester drives the resets as timed inputs"
 
 [[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n"]
+reason = "in test mode rst_n bypasses its synchronizers and reaches the registers, the partitions' rst_n pins and the core-in-reset synchronizers of pclk and tck directly; the tester holds it high through each test, and shift bounds it like an asynchronous port"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_apb_slave.request_write", "u_apb_slave.request_wdata", "u_apb_slave.request_address"]
-reason = "the APB request's address, data and direction stay stable from the request's rise until its acknowledge, and control_regs takes them on the synchronized request"
+reason = "the held request has no reset and changes only in an APB setup phase, which comes after the acknowledge of the previous request has been seen to fall, or after presetn's minimum length of four pclk cycles, well past the two clk edges in which control_regs can still take a request that presetn lowered; control_regs takes it on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_control_regs.response_rdata", "u_control_regs.response_error"]
-reason = "the response stays stable from the acknowledge's rise until the request falls, and apb_slave takes it on the synchronized acknowledge"
+reason = "the response has no reset and changes only in the cycle that raises the acknowledge, which has been low since apb_slave saw it fall, or for at least the 48 cycles of a core reset, so rst_n cannot change it while apb_slave may still take it on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "other"
 from = ["u_mbist_controller.fail"]
-reason = "the fail bits hold from BIST done until the next core reset, and the TAP user register reports them with the synchronized done bit, so software reads them only while they are stable"
+reason = "the fail bits have no reset and change only in the cycle that raises done at the end of a BIST run, which needs a core reset and a new start; the TAP user register takes them under its synchronized done, which still shows done for up to two tck edges after a core reset while the bits hold"
