@@ -42,7 +42,7 @@ early: place-antenna
 	signoff run signoff/rxfe_antenna.toml -j $(JOBS) --early build/flow/rxfe_antenna/3_place.odb --out build/signoff/early-rxfe_antenna
 	signoff run signoff/rxfe_top.toml -j $(JOBS) --early build/flow/rxfe_top/1_synth.v --out build/signoff/early-rxfe_top
 
-ci: model-test check-cases bench coverage mutants fourstate fourstate-bad place-antenna check-floorplan \
+ci: model-test check-cases bench bench-skew coverage mutants fourstate fourstate-bad place-antenna check-floorplan \
     check-floorplan-bad early
 
 # Layout pictures for the README

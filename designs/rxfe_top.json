@@ -82,7 +82,7 @@
       "+test=reset_tap",
       "+test=reset_all +seed=1",
       "+test=reset_all +seed=2",
-      "+test=bist",
+      "+test=bist +sram_stuck=u_ant1.u_odd_sram:63:37:1",
       "+test=backpressure",
       "+test=misalign",
       "+test=midtraffic",

@@ -23,6 +23,7 @@ sdc = ["constraints/rxfe_top_mbist.sdc"]
 # SRAMs inside the partitions
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/sram_64x64_model.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
@@ -90,3 +91,20 @@ reason = "the response has no reset and changes only in the cycle that raises th
 scheme = "other"
 from = ["u_mbist_controller.fail"]
 reason = "the fail bits have no reset and change only in the cycle that raises done at the end of a BIST run, which needs a core reset and a new start; the TAP user register takes them under its synchronized done, which still shows done for up to two tck edges after a core reset while the bits hold"
+
+# Faults: the resets that once cleared the words held across the APB and BIST
+# crossings. The sign-off bench has no reset skew, under which alone the first
+# two show, so the bench built with it judges them.
+[[fault]]
+patch = "tests/faults/apb_request_reset.patch"
+command = "make bench-skew"
+says = "before the core took the write of 0x620: 0x420 changed"
+
+[[fault]]
+patch = "tests/faults/register_response_reset.patch"
+command = "make bench-skew"
+says = "before the APB slave took the response: read 0xc3a50000 without PSLVERR"
+
+[[fault]]
+patch = "tests/faults/bist_fail_reset.patch"
+fails = "bench:run/test=bist,sram_stuck=u_ant1.u_odd_sram_63_37_1"

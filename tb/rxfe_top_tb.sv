@@ -258,6 +258,9 @@ module rxfe_top_tb;
     endcase
   endtask
 
+  realtime pclk_edge_time = 0;
+  always @(posedge pclk) pclk_edge_time = $realtime;
+
   int apb_reset_edges = 0;
   always @(posedge pclk) begin
     apb_reset_edges = presetn ? 0 : apb_reset_edges + 1;
@@ -545,9 +548,13 @@ module rxfe_top_tb;
   // Switch the checkers and the grid stream to the next segment when rst_n asserts. The grid keeps
   // its pace, and the reorder must discard the lines until the next grid_first.
   task automatic core_reset_in_traffic(input int next_segment, input int junk_after_release);
-    longint last;
     step_clk();
     #(clk_period * 0.3);
+    core_reset_in_traffic_now(next_segment, junk_after_release);
+  endtask
+
+  task automatic core_reset_in_traffic_now(input int next_segment, input int junk_after_release);
+    longint last;
     rst_n = 0;
     outputs_quiet = 0;
     iq_on = 0;
@@ -622,6 +629,166 @@ module rxfe_top_tb;
       apb_check(PARTITION + 12'(256 * a) + 12'(DROPPED), 32'(expected));
       apb_check(PARTITION + 12'(256 * a) + 12'(DROPPED), 32'd0);
     end
+  endtask
+
+  // Resets across a crossing's capture edge
+  // The reset falls tenths x 0.1 ns before the edge at which one side takes the other's held word,
+  // from LEAD_FIRST (after the edge) to LEAD_LAST. In RTL without delays the reset clears such a
+  // word whole. make bench-skew adds a reset tree with skew, under which it can clear it in part.
+  localparam int LEAD_FIRST = -3;
+  localparam int LEAD_LAST = 9;
+
+  function automatic string lead_text(input int tenths);
+    if (tenths < 0) return $sformatf("%0.1f ns after", -0.1 * tenths);
+    return $sformatf("%0.1f ns before", 0.1 * tenths);
+  endfunction
+
+  // presetn across the clk edge at which the core takes a write, the third after the pclk edge
+  // that raises the request. The core must perform the write whole or not at all and touch no
+  // other register, and a write that it has taken stays done. NCO_FREQ and CARRIER_EN of
+  // antennas 0 and 2 are watched: 0x620 without address bit 9 is 0x420, without bit 5 0x600.
+  task automatic presetn_across_write(input logic [11:0] target);
+    logic [11:0] watched [4];
+    logic [31:0] known [4];
+    logic [31:0] value;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    logic error;
+    logic aborted;
+    watched = '{PARTITION + 12'(NCO_FREQ), PARTITION + 12'h200 + 12'(NCO_FREQ),
+                PARTITION + 12'(CARRIER_EN), PARTITION + 12'h200 + 12'(CARRIER_EN)};
+    foreach (watched[i]) apb_read(watched[i], known[i]);
+    for (int tenths = LEAD_FIRST; tenths <= LEAD_LAST; tenths++) begin
+      old_word = 32'h0F1E_2D00 | 32'(tenths - LEAD_FIRST);
+      new_word = 32'h1234_5678 + 32'(tenths - LEAD_FIRST);
+      apb_write(target, old_word);
+      foreach (watched[i]) if (watched[i] == target) known[i] = old_word;
+
+      fork
+        apb_transfer(1'b1, target, new_word, value, error, aborted);
+        begin
+          repeat (3) @(posedge pclk);
+          repeat (2) @(posedge clk);
+          #(clk_period - 0.1 * tenths);
+          presetn = 0;
+          #(pclk_period * 4);
+          presetn = 1;
+        end
+      join
+
+      foreach (watched[i]) begin
+        apb_read(watched[i], value);
+        if (watched[i] != target && value != known[i])
+          report_error($sformatf("presetn %s the core took the write of 0x%03h: 0x%03h changed from 0x%08h to 0x%08h",
+                                 lead_text(tenths), target, watched[i], known[i], value));
+        else if (watched[i] == target && value != old_word && value != new_word)
+          report_error($sformatf("presetn %s the core took the write of 0x%08h to 0x%03h: it holds 0x%08h, neither that word nor the old 0x%08h",
+                                 lead_text(tenths), new_word, target, value, old_word));
+        else if (watched[i] == target && tenths < 0 && value != new_word)
+          report_error($sformatf("presetn %s the core took the write of 0x%03h: the write was lost",
+                                 lead_text(tenths), target));
+        known[i] = value;
+      end
+    end
+  endtask
+
+  // rst_n across the pclk edge at which the APB slave takes the response to a read of a top
+  // register. The acknowledge rises at the fifth clk edge after the pclk edge that raises the
+  // request, and the slave takes the response at the third pclk edge after that, with PREADY. The
+  // read must give the register's word or PSLVERR.
+  task automatic core_reset_across_read();
+    logic [31:0] value;
+    logic [31:0] word;
+    logic error;
+    logic aborted;
+    realtime taken;
+    for (int tenths = LEAD_FIRST; tenths <= LEAD_LAST; tenths++) begin
+      word = 32'hC3A5_5A00 | 32'(tenths - LEAD_FIRST);
+      do apb_transfer(1'b1, PRB_MASK_LO, word, value, error, aborted);
+      while (error);
+
+      fork
+        apb_transfer(1'b0, PRB_MASK_LO, 0, value, error, aborted);
+        begin
+          repeat (3) @(posedge pclk);
+          repeat (5) @(posedge clk);
+          taken = pclk_edge_time + 3 * pclk_period;
+          fork
+            begin
+              #(taken - 0.1 * tenths - $realtime);
+              rst_n = 0;
+            end
+            begin
+              #(taken + DRIVE_DELAY - $realtime);
+              if (pready !== 1'b1)
+                report_error($sformatf("rst_n %s the expected response edge: no PREADY there", lead_text(tenths)));
+            end
+          join
+          #(clk_period * 48);
+          rst_n = 1;
+        end
+      join
+
+      if (!error && value != word)
+        report_error($sformatf("rst_n %s the APB slave took the response: read 0x%08h without PSLVERR, the register held 0x%08h",
+                               lead_text(tenths), value, word));
+    end
+  endtask
+
+  // Fail bits that BIST must find, those of the SRAM that the model's stuck cell is in if the run
+  // gives one: +sram_stuck=u_ant<a>.u_<even|odd|reorder>_sram:WORD:BIT:VALUE
+  logic [11:0] expected_fail = 0;
+
+  task automatic read_sram_fault();
+    string setting;
+    string rest;
+    int antenna;
+    int sram;
+    if (!$value$plusargs("sram_stuck=%s", setting)) return;
+    sram = -1;
+    if ($sscanf(setting, "u_ant%d.u_%s", antenna, rest) == 2 && antenna >= 0 && antenna < ANTENNAS) begin
+      if (rest.substr(0, 4) == "even_") sram = 0;
+      if (rest.substr(0, 3) == "odd_") sram = 1;
+      if (rest.substr(0, 7) == "reorder_") sram = 2;
+    end
+    if (sram < 0) begin
+      report_error({"cannot tell the SRAM of +sram_stuck=", setting});
+      finish_run();
+    end
+    expected_fail = 12'(1 << (3 * antenna + sram));
+    $display("BIST must find fail bits 0x%03h", expected_fail);
+  endtask
+
+  task automatic wait_bist_result(output logic [15:0] status);
+    for (int i = 0; i < 20; i++) begin
+      tap_status(status);
+      if (status[0] && status[1]) return;
+      wait_cycles(100);
+    end
+  endtask
+
+  // Capture-DR with rst_n falling lead_ns before its tck edge. For two tck edges the TAP register
+  // still sees done, and a capture that shows done must show the fail bits that BIST found.
+  task automatic capture_as_core_resets(input real lead_ns, input logic in_traffic);
+    logic [15:0] status;
+    step_tck();
+    fork
+      tap_status(status);
+      begin
+        #(2.0 * tck_period - DRIVE_DELAY - lead_ns);
+        if (in_traffic) begin
+          core_reset_in_traffic_now(1, 0);
+        end else begin
+          rst_n = 0;
+          #(clk_period * 48);
+          rst_n = 1;
+        end
+      end
+    join
+    $display("TAP capture %0.0f ns after rst_n fell: 0x%04h", lead_ns, status);
+    if (status[1] && status[15:4] != expected_fail)
+      report_error($sformatf("TAP capture %0.0f ns after rst_n fell: done with fail bits 0x%03h, BIST found 0x%03h",
+                             lead_ns, status[15:4], expected_fail));
   endtask
 
   // Runs
@@ -702,6 +869,9 @@ module rxfe_top_tb;
       wait_request_low();
       wait_cycles(20);
     end
+
+    // rst_n across the edge at which the APB slave takes a read's response
+    core_reset_across_read();
   endtask
 
   task automatic test_reset_apb();
@@ -744,6 +914,11 @@ module rxfe_top_tb;
     wait_segment(0, 20000);
     check_final(0);
     check_status_clean();
+
+    // presetn across the edge at which the core takes a write, for a write to 0x620, which the
+    // skewed reset turns into one to 0x420, and for one to 0x420, whose data it clears in part
+    presetn_across_write(PARTITION + 12'h200 + 12'(NCO_FREQ));
+    presetn_across_write(PARTITION + 12'(NCO_FREQ));
   endtask
 
   task automatic test_reset_tap();
@@ -1070,6 +1245,7 @@ module rxfe_top_tb;
     logic [15:0] status;
     logic [31:0] value;
     logic aborted;
+    read_sram_fault();
     configure(0);
     start_traffic(0);
 
@@ -1105,18 +1281,15 @@ module rxfe_top_tb;
 
     // result through the TAP, then STATUS and the counters over APB
     wait_cycles(4800);
-    for (int i = 0; i < 20; i++) begin
-      tap_status(status);
-      if (status[0] && status[1]) break;
-      wait_cycles(100);
-    end
-    check_value("TAP status after BIST", status, 16'h0003);
+    wait_bist_result(status);
+    check_value("TAP status after BIST", status, {expected_fail, 4'h3});
     apb_check(STATUS, (32'd1 << BIST_DONE) | (32'd1 << BIST_HOLD));
-    apb_check(BIST_FAIL, 32'd0);
+    apb_check(BIST_FAIL, 32'(expected_fail));
     check_dropped(parameter_word(1));
 
-    // the request stays high over the core reset and must not start BIST again
-    core_reset_in_traffic(1, 0);
+    // The core reset falls 30 ns before a Capture-DR edge. The request stays high over it and must
+    // not start BIST again.
+    capture_as_core_resets(30.0, 1);
     apb_first_after_core_reset(32'h0000_0003);
     wait_cycles(150);
     expect_no_bist();
@@ -1151,6 +1324,16 @@ module rxfe_top_tb;
     tap_sel = 0;
     tap_request(1'b1);
     tap_sel = 1;
+    wait_cycles(100);
+    expect_no_bist();
+
+    // a second BIST, whose core reset falls 130 ns before a Capture-DR edge, in the tck cycle
+    // before it
+    tap_request(1'b1);
+    wait_cycles(5000);
+    wait_bist_result(status);
+    check_value("TAP status after the second BIST", status, {expected_fail, 4'h3});
+    capture_as_core_resets(130.0, 0);
     wait_cycles(100);
     expect_no_bist();
   endtask
