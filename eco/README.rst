@@ -14,9 +14,10 @@ rail, and the abstract obstructs every layer over the block: the ring had no
 way to them.
 
 This ECO gives both rails a pin at the outline edge at each tap. It starts
-from the top's final database as ``make`` builds it (release 1.0: RTL,
-constraints and flow scripts unchanged) and changes TopMetal2 shapes and
-TopVia2 cuts of the two supply nets only. Cells, placement, the clock tree,
+from the top's final database as ``make`` builds it and changes TopMetal2
+shapes and TopVia2 cuts of the two supply nets only. It was written for the
+1.0 top (release 1.1) and runs unchanged on the rebuilt top of release 1.2,
+whose floorplan and grid are those of 1.0. Cells, placement, the clock tree,
 the netlist, signal routing and every lower layer stay as they are; the
 sign-off's ``frozen`` check compares them with the start database.
 
@@ -167,8 +168,8 @@ Sign-off and views
 ------------------
 
 ``signoff/rxfe_top_eco.toml`` shares ``signoff/rxfe_top_common.toml`` and the
-locked limits with the 1.0 configuration. Its ``[frozen]`` table starts from
-the 1.0 final database, keeps netlist, placement, base layers, clock tree,
+locked limits with the configuration of the top before the ECO. Its
+``[frozen]`` table starts from the top's final database, keeps netlist, placement, base layers, clock tree,
 ports, pin order and outline, and lets TopMetal2 change; goals hold the
 cells added, removed, resized and moved and the signal nets rerouted at 0.
 Its ``[power]`` sources are the new pins, 1 um inside the edge, so the drop
