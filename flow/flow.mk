@@ -238,8 +238,13 @@ $(TOP_DIR)/cts.done: $(TOP_DIR)/place.done $(addprefix $(TOP_FLOW)/,clock_wire.t
 
 # The top repairs at global routing too, with a wider slew margin, since the
 # antenna diodes at the partitions' pins load the channel nets after repair.
-GRT_REPAIR_TOP = SKIP_INCREMENTAL_REPAIR=0 SLEW_MARGIN=40 CAP_MARGIN=20
-$(TOP_DIR)/route.done: $(TOP_DIR)/cts.done $(addprefix $(TOP_FLOW)/,route.tcl antenna.tcl grt_post.tcl)
+# Its hold is left to the ECO on extracted parasitics (a margin of -10 ns
+# finds no miss): on the rebuilt top the hold repair here stopped twice, once
+# in the router's pin access on a port buffer that it resized (DRT-9419) and,
+# with the port buffers held, on a hold buffer whose one load was such a port
+# buffer (RSZ-3009).
+GRT_REPAIR_TOP = SKIP_INCREMENTAL_REPAIR=0 SLEW_MARGIN=40 CAP_MARGIN=20 HOLD_SLACK_MARGIN=-10
+$(TOP_DIR)/route.done: $(TOP_DIR)/cts.done $(addprefix $(TOP_FLOW)/,route.tcl antenna.tcl)
 	$(call timed,global_route,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-5_1_grt $(GRT_REPAIR_TOP)
 	$(call timed,detail_route,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) \
 	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -54,16 +54,3 @@ utl::info FLW 950 "$::rxfe_diodes antenna diodes at partition pins"
 global_connect
 detailed_placement
 check_placement
-
-# Port buffers stay as they are through the repair at global routing. There
-# the repair once resized an input buffer (input213) whose pin access it had
-# dropped after an earlier move, and the router stopped on it (DRT-9419).
-# grt_post.tcl releases them for the ECO.
-set ::rxfe_port_buffers {}
-foreach inst [$block getInsts] {
-  if {[regexp {^(input|output)[0-9]+$} [$inst getName]]} {
-    lappend ::rxfe_port_buffers [$inst getName]
-  }
-}
-set_dont_touch [get_cells $::rxfe_port_buffers]
-utl::info FLW 951 "[llength $::rxfe_port_buffers] port buffers held through the repair" 

@@ -89,6 +89,5 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export FASTROUTE_TCL = $(RXFE_FLOW_DIR)/rxfe_top/route.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(RXFE_FLOW_DIR)/rxfe_top/antenna.tcl
-export POST_GLOBAL_ROUTE_TCL = $(RXFE_FLOW_DIR)/rxfe_top/grt_post.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export SKIP_REPORT_METRICS ?= 1
