@@ -1,6 +1,39 @@
 Release notes
 =============
 
+After 1.1
+---------
+
+Not a release. The top's own RTL changes in three places, and no layout of
+the top on it is signed off yet.
+
+- ``apb_slave``: the held request (address, direction, write data) has no
+  reset. ``presetn`` alone cleared it while ``control_regs`` could still take
+  it on its synchronized request, so the core could perform a write at an
+  address that software never named.
+- ``control_regs``: the response (read data, error bit) has no reset. A
+  request held over a core reset loads the error response in the cycle that
+  raises its acknowledge. ``rst_n`` alone cleared the word while
+  ``apb_slave`` could still take it.
+- ``mbist_controller``: the fail register has no reset and is loaded once
+  every engine is done while BIST is busy. ``rst_n`` alone cleared it while
+  the TAP user register could still capture it under its old synchronized
+  ``done``, reading a failed BIST as passed. ``BIST_FAIL`` is masked with
+  ``done`` and still reads 0 until the engines are done.
+- ``shift`` at both levels times ``scan_en`` at 50 ns, setup and hold at
+  every scan flop; ``test_mode`` is a static pin, constant in every mode.
+  The partition's timing views keep the setup arcs of both ports.
+- The top bench sweeps ``presetn`` and ``rst_n`` across the edges that take
+  the held words, reads BIST with a stuck SRAM cell and captures the status
+  30 ns and 130 ns after ``rst_n`` falls; ``make bench-skew`` runs the sweeps
+  with a skewed reset tree bound in. The sign-off's ``faults`` check plants
+  the three old resets, and each is caught.
+- The partition, unchanged in RTL and layout, is signed off again on the new
+  constraints (``runs/rebuild_1_2.rst``): SIGNOFF PASS, 29 checks passed,
+  ``lock`` among them, ``shift`` setup +18.462 ns from ``scan_en``.
+- Specification and interface: seven places where a reader had to guess are
+  stated, among them the extra ``pclk`` cycle of back-to-back APB transfers.
+
 Release 1.1
 -----------
 

@@ -281,3 +281,19 @@ corner. Overflow and DRC are given once routing exists.
      - 0
      - 0 (main and extra rules); LVS clean; 0 antenna nets; frozen 19 of 19
      - 385,074 (top's own cells), 983,944 (partition); release_1_1.rst
+   * - rebuild after 1.1, partition: ``make -j 2 signoff JOBS=8`` in the working checkout with ``build/`` empty (8/6 threads, sign-off -j 8)
+     - GDS and whole sign-off run, SIGNOFF PASS with ``lock`` judged; databases bit for bit 1.1's; ``shift`` times ``scan_en``
+     - +0.044; ``shift`` +18.462 from ``scan_en``
+     - 0
+     - +0.034
+     - 0
+     - 0 (main and extra rules); LVS clean
+     - 983,944; rebuild_1_2.rst
+   * - rebuild after 1.1, top attempts 1 and 2 (the second with the port buffers held)
+     - global routing, stopped in the hold repair (DRT-9419, then RSZ-3009)
+     - not judged
+     - not judged
+     - not judged
+     - 0 at the first pass
+     - not routed
+     - not changed; rebuild_1_2.rst

@@ -5,13 +5,13 @@ rxfe_antenna,cell_area_um2,983944
 rxfe_antenna,core_area_um2,1.94533e+06
 rxfe_antenna,die_area_um2,2.0068e+06
 rxfe_antenna,excepted_endpoints,0
-rxfe_antenna,exceptions,6
+rxfe_antenna,exceptions,5
 rxfe_antenna,hold_slack_ns,0.034235
 rxfe_antenna,period_ns,8.51
 rxfe_antenna,power_mw,27.6339
 rxfe_antenna,setup_slack_ns,0.043863
 rxfe_antenna,synth_cells,91431
-rxfe_antenna,timed_endpoints,65063
+rxfe_antenna,timed_endpoints,72047
 rxfe_antenna,wire_length_um,2.4754e+06
 rxfe_top,bench_grid_cycles_per_sample,13.9881
 rxfe_top,bench_iq_cycles_per_sample,7.6497

@@ -1,0 +1,77 @@
+Rebuild for release 1.2
+=======================
+
+Release 1.1's top took three words across clock domains that a reset of
+their own domain could change while the other domain was still taking them
+(the held APB request under ``presetn``, the register response under
+``rst_n``, the BIST fail bits under ``rst_n``), and no signed-off mode timed a
+path from ``scan_en``. The RTL of the top's own logic and both levels'
+constraints were mended at commit f14f455, the top bench gained the checks
+that catch the faults at e5d84ac, and both levels were rebuilt from an empty
+``build/`` in the working checkout. This record covers that rebuild.
+
+Partition
+---------
+
+The partition's RTL is unchanged, and its layout does not depend on the
+``shift`` constraints, so its flow gave the databases of releases 1.0 and
+1.1 bit for bit (``5_2_route.odb`` ``bf183f443b8ef817``, ``6_final.odb``
+``6157512111a0196d``, sha256). Only the timing views differ: they keep the
+setup arcs of ``scan_en`` and ``test_mode`` now.
+
+Stage times in seconds (8 threads to placement, 6 after): synthesis 104,
+floorplan 25, placement 236, clock tree 155, global route 463, detailed
+route 2,561, ECO 2,135, final and GDS 162.
+
+Its sign-off run (``make -j 2 signoff JOBS=8``, 13:57 to 14:31 UTC, DRC with
+the extra rules 1,764 s) passed, with the specification's lock judged::
+
+    SIGNOFF PASS rxfe_antenna: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+      lock files: pass, 0 of 276 locked files are missing or changed
+      setup/shift/slow_1p08V_125C pass 18.462 ns (at least 0), scan_en to u_lms.operand[81]$_DFF_PN0_/SCE
+      hold/shift/fast_1p32V_m40C pass 0.034235 ns (at least 0), u_reorder.rsram_wdata[15]$_DFF_PN0_/Q to u_reorder_sram.u_macro/A_DIN[15]
+
+With ``scan_en`` free in ``shift``, the timed endpoints rose from 65,063 to
+72,047 (the partition's scan flops' ``SCE`` pins) and the exceptions fell
+from 6 to 5 (one case analysis fewer). The worst ``shift`` setup path
+now starts at ``scan_en``. Its hold paths are not among the ten worst of the
+mode, whose worst is the SRAM data path of ``func`` (+0.034 ns). An
+OpenROAD session of our own on the sign-off's layout and fast-corner
+parasitics with the ``shift`` constraints gives ``scan_en``'s worst hold as
++0.54 ns (``SCE`` of ``u_reorder.pair_data[9]``); its worst setup there,
++22.42 ns, equals the sign-off's. Every other
+figure equals release 1.1's: setup +0.044 ns, hold +0.034 ns, 53,858 cells,
+63.5%, 27.63 mW, drop 0.061%.
+
+Top
+---
+
+The top was rebuilt from synthesis on the mended RTL. Its first run stopped
+49 minutes into global routing, in the hold repair (the flow's log)::
+
+    [INFO RSZ-0046] Found 1004 endpoints with hold violations.
+    [ERROR DRT-9419] Inst input213 not found in insts_set_
+    Error: global_route.tcl, 121 DRT-9419
+
+``input213`` is the port buffer of an antenna input, with the tree stage's
+hold buffers on both sides. Our reading was that the repair sized it again
+after the router's pin access had dropped it on an earlier move. Commit
+ececf82 held the 602 port buffers (``dont_touch``) through the repair at
+global routing. Synthesis, floorplan, placement and the clock tree were not
+affected, so the run restarted at global routing at 15:04 UTC and stopped
+again 32 minutes in, also in the hold repair::
+
+    [INFO RSZ-0046] Found 1005 endpoints with hold violations.
+    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'hold3582/X'.
+
+``hold3582`` is a hold buffer whose one load is a held port buffer. Commit
+b4b6d5a takes the hold buffers back out and leaves hold at global routing to
+the ECO, which repairs it on extracted parasitics: the stage runs with a
+hold margin of -10 ns, under which the repair finds no miss (tried on the
+tree's database: "No hold violations found"). The third attempt started at
+global routing at 15:38 UTC.
+
+Both stops were in OpenROAD's hold repair with incremental global routing,
+on port buffers of the partitions' inputs. They did not occur in the 1.0 and
+1.1 runs on the earlier RTL, whose netlist differs.
