@@ -297,3 +297,11 @@ corner. Overflow and DRC are given once routing exists.
      - 0 at the first pass
      - not routed
      - not changed; rebuild_1_2.rst
+   * - rebuild after 1.1, top attempt 3 (hold left to the ECO at global routing)
+     - ECO pass 1: repaired and rerouted, stopped in its antenna round when the session landed
+     - -0.859 on the ECO's extraction after its clock edits (-1.108 before); -0.012 at global routing
+     - -33.2
+     - -0.033 at fast on 2 endpoints, on the same extraction
+     - 0
+     - 0 after detailed routing and after the ECO's reroute; 16 antenna violations open
+     - not judged; rebuild_1_2.rst

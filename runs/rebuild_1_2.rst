@@ -75,3 +75,28 @@ global routing at 15:38 UTC.
 Both stops were in OpenROAD's hold repair with incremental global routing,
 on port buffers of the partitions' inputs. They did not occur in the 1.0 and
 1.1 runs on the earlier RTL, whose netlist differs.
+
+Third attempt
+~~~~~~~~~~~~~
+
+Global routing passed in 741 s (it took 2,928 s with the hold repair in the
+first attempt). Its repair left setup at -0.012 ns on the global-route
+estimate, in the GSM power accumulators, and "No hold violations found"
+under the -10 ns margin. Detailed routing ended at 0 violations in 1,980 s.
+The ECO's first pass read the routed top on its extraction as follows
+(``5_5_eco.log``)::
+
+    before, slow: setup wns -1.108 tns -42.9, hold wns -0.083 on 13 endpoints
+    before, fast: setup wns 2.943 tns 0.0, hold wns -0.053 on 36 endpoints
+    after the clock edits, slow: setup wns -0.859 tns -33.2, hold wns 0.022 on 0 endpoints
+    after the clock edits, fast: setup wns 3.113 tns 0.0, hold wns -0.033 on 2 endpoints
+
+Of the 1,005 hold misses on global routing's estimate, 13 endpoints at slow
+and 36 at fast remained on the extraction, so leaving hold to the ECO costs
+little. The pass buffered
+243 weak drivers, repaired 106 setup and 173 hold endpoints and routed 1,067
+nets again, to 0 violations. Its antenna round then found 16 antenna
+violations. The router's third iteration on them stood at "Completing 80%
+with 16 violations" from about 17:00 UTC with one core busy. The session had
+to land, so the run was stopped there. No later stage of the top ran, and
+the top on the changed RTL has no sign-off run.
