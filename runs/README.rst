@@ -298,10 +298,10 @@ corner. Overflow and DRC are given once routing exists.
      - not routed
      - not changed; rebuild_1_2.rst
    * - rebuild after 1.1, top attempt 3 (hold left to the ECO at global routing)
-     - ECO pass 1: repaired and rerouted, stopped in its antenna round when the session landed
-     - -0.859 on the ECO's extraction after its clock edits (-1.108 before); -0.012 at global routing
-     - -33.2
-     - -0.033 at fast on 2 endpoints, on the same extraction
+     - GDS after three ECO passes and the supply-tap ECO; sign-off run without a verdict (landed during DRC): slack and clocks fail, 22 other checks pass
+     - -0.105 (sign-off, ``func`` and ``mbist``, GSM power accumulators, 11 endpoints); ``shift`` met
+     - -0.606
+     - met at every corner
      - 0
-     - 0 after detailed routing and after the ECO's reroute; 16 antenna violations open
+     - 0 router violations; DRC and LVS not finished; clock pin slew 253.84 ps at typical on one ``tck`` pin
      - not judged; rebuild_1_2.rst

@@ -93,10 +93,50 @@ The ECO's first pass read the routed top on its extraction as follows
 
 Of the 1,005 hold misses on global routing's estimate, 13 endpoints at slow
 and 36 at fast remained on the extraction, so leaving hold to the ECO costs
-little. The pass buffered
-243 weak drivers, repaired 106 setup and 173 hold endpoints and routed 1,067
-nets again, to 0 violations. Its antenna round then found 16 antenna
-violations. The router's third iteration on them stood at "Completing 80%
-with 16 violations" from about 17:00 UTC with one core busy. The session had
-to land, so the run was stopped there. No later stage of the top ran, and
-the top on the changed RTL has no sign-off run.
+little. The pass buffered 243 weak drivers, repaired 106 setup and 173 hold
+endpoints and routed 1,067 nets again, to 0 violations. Its antenna round
+found 16 antenna violations, and the router's third iteration on them stood
+at "Completing 80% with 16 violations" for about 25 minutes with one core
+busy before it ended at 0 violations. The pass took 3,330 s.
+
+==========  ===============================  =====================================
+ECO pass    Setup at slow, before and after  Hold at fast, before and after
+==========  ===============================  =====================================
+first       -1.108 and -0.017 ns             -0.053 (36 endpoints) and -0.001 ns (1)
+second      -0.017 and -0.048 ns             +0.001 and +0.039 ns
+third       -0.048 and -0.105 ns             +0.039 and +0.039 ns
+==========  ===============================  =====================================
+
+Each pass reads its own extraction. The second pass buffered 10 weak drivers
+and repaired 16 setup endpoints (at its 0.1 ns margin) and 15 hold
+endpoints, and routed 97 nets again, but on the next extraction setup stood
+at -0.048 ns. The third pass put 68 delay cells ahead of output ports with
+little hold at fast (``lte_tdata`` among them), routed 150 nets again and left setup at
+-0.105 ns. The final stage, the GDS and the supply-tap ECO then ran (flow done
+at 17:46 UTC; ECO passes 3,330 s, 954 s and 480 s).
+
+Sign-off of the rebuilt top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rxfe_top_eco.toml -j 12`` started at 17:47 UTC on the
+supply-tap ECO's database, without ``--record``. The session had to land
+while its DRC, LVS, IR and fault checks were still running, so the run has
+no verdict. Its checks that had ended::
+
+    PASS  lock, size, design, structure, antenna, placement, equiv, crossings (12 of 12),
+          parasitics, grid, bench (17 of 17), electrical, corners, macros, frozen (19 of 19),
+          coverage, exceptions, constrained, sdc, gatesim (24 of 24), power, routing
+    FAIL  slack        61 of 63 items passed
+            fail setup/func/slow_1p08V_125C: -0.10512 ns (at least 0), u_gsm_merge.u_power.energy_select[1]$_DFF_PN0_/Q
+                 to u_gsm_merge.u_power.g_accumulator[1].entry_sum[48]$_DFF_PN0_/D; 11 of 6147 endpoints miss, by 0.6063 ns in all
+            fail setup/mbist/slow_1p08V_125C: the same
+    FAIL  clocks       30 of 33 items passed
+            fail slew/func/typ_1p20V_25C: 253.84 ps (at most 150), u_tap_user_register.u_acknowledge_sync.q$_DFF_PN0_/CLK; 1 of 2803 pins over
+            (and the same in shift and mbist)
+
+``shift``, which now times ``scan_en`` at every scan flop of the three
+clocks and at the partitions, passes at every corner, and so do hold and
+every other slack item. Two misses remain for the next pass: the GSM power
+accumulators' setup, as in 1.0 and 1.1 the top's critical paths (there
++0.013 ns), and one ``tck`` clock pin whose slew is over the limit at the
+typical corner.
