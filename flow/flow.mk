@@ -49,11 +49,11 @@ timed = /usr/bin/time -f "$(1) %e s" -a -o $(FLOW_BUILD)/$(2)/times.txt
 # overrides them all.
 $(addprefix $(ANTENNA_DIR)/,synth.done floorplan.done place.done): NUM_CORES = 8
 $(addprefix $(ANTENNA_DIR)/,cts.done route.done eco.done final.done abstract.done): NUM_CORES = 6
-$(addprefix $(TOP_DIR)/,synth.done floorplan.done place.done cts.done route.done eco.done final.done \
+$(addprefix $(TOP_DIR)/,synth.done floorplan.done place.done cts.done route.done eco.done eco4.done final.done \
   abstract.done): NUM_CORES = 6
 
 .PHONY: synth-antenna floorplan-antenna place-antenna timing-antenna check-floorplan \
-        check-floorplan-bad cts-antenna route-antenna eco-antenna final-antenna abstract-antenna synth-top timing-top floorplan-top place-top cts-top route-top eco-top final-top abstract-top flow-clean
+        check-floorplan-bad cts-antenna route-antenna eco-antenna final-antenna abstract-antenna synth-top timing-top floorplan-top place-top cts-top route-top eco-top eco4-top final-top abstract-top flow-clean
 
 # Antenna partition
 synth-antenna: $(ANTENNA_DIR)/synth.done
@@ -290,12 +290,30 @@ $(TOP_DIR)/eco.done: $(TOP_DIR)/route.done $(ANTENNA_DIR)/final.done $(ANTENNA_D
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_6_eco
 	$(call timed,eco3,rxfe_top) env $(ECO3_TOP) $(call orfs,rxfe_top,$(TOP_RTL)) run \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_7_eco
+	cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_7_eco.odb
+	touch $@
+
+# A fourth pass, a stage of its own so that it starts again from the third
+# pass's result (5_7_eco.odb): closing_edits.tcl sizes up five cells of the
+# GSM power meter's critical carry chain and moves one tck clock pin to
+# another leaf (it says which and why), and the usual repair follows. On the
+# rebuilt top the third pass left setup at -0.105 ns there and that pin at
+# 313 ps of clock slew at slow.
+eco4-top: $(TOP_DIR)/eco4.done
+
+ECO4_TOP = RXFE_ECO_INPUT=5_7_eco RXFE_ECO_STEM=5_8_eco RXFE_ECO_CLOCK_TCL=$(TOP_FLOW)/closing_edits.tcl \
+  RXFE_ECO_SLEW_MARGIN=40 MAX_REPAIR_ANTENNAS_ITER_DRT=3
+$(TOP_DIR)/eco4.done: $(TOP_DIR)/eco.done $(TOP_FLOW)/closing_edits.tcl \
+    $(addprefix $(FLOW_ROOT)/flow/common/,eco.tcl rc_corners.tcl)
+	rm -f $(TOP_RESULTS)/5_8_eco_unrouted.odb
+	$(call timed,eco4,rxfe_top) env $(ECO4_TOP) $(call orfs,rxfe_top,$(TOP_RTL)) run \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_8_eco
 	touch $@
 
 # The top's GDS takes in the partition's, so it follows the partition's final
 # stage too. A partition routed again after the top keeps its pins, and the
 # top's instances move onto its current abstract first.
-$(TOP_DIR)/final.done: $(TOP_DIR)/eco.done $(ANTENNA_DIR)/final.done $(TOP_FLOW)/partition_view.tcl
+$(TOP_DIR)/final.done: $(TOP_DIR)/eco4.done $(ANTENNA_DIR)/final.done $(TOP_FLOW)/partition_view.tcl
 	env RXFE_PARTITION_LEF=$(ANTENNA_RESULTS)/rxfe_antenna.lef $(call orfs,rxfe_top,$(TOP_RTL)) run \
 	  RUN_SCRIPT=$(TOP_FLOW)/partition_view.tcl RUN_LOG_NAME_STEM=5_4_partition_view
 	$(call timed,final,rxfe_top) $(call orfs,rxfe_top,$(TOP_RTL)) do-finish
