@@ -76,7 +76,7 @@ signoff: signoff-antenna signoff-top-eco
 signoff-antenna: final-antenna abstract-antenna
 	signoff run signoff/rxfe_antenna.toml -j $(JOBS) --record --out build/signoff/rxfe_antenna
 
-# The top as the flow builds it (release 1.0), before the ECO. The levels
+# The top as the flow builds it, before the supply-tap ECO. The levels
 # check reads the partition's run.
 signoff-top: final-top signoff-antenna
 	signoff run signoff/rxfe_top.toml -j $(JOBS) --record --out build/signoff/rxfe_top

@@ -1,11 +1,24 @@
 Release notes
 =============
 
-After 1.1
----------
+Release 1.2
+-----------
 
-Not a release. The top's own RTL changes in three places, and no layout of
-the top on it is signed off yet.
+Release 1.2 mends three faults of 1.1: two crossings of the top's own RTL
+that a reset of one domain could change while the other domain was taking
+them, one more of the same kind in the BIST result, and ``scan_en``, which
+no signed-off mode timed. The top was rebuilt from synthesis on the new RTL;
+the partition, unchanged in RTL and layout, was rebuilt from an empty
+``build/`` and signed off again on its new constraints. Both sign-off runs
+ran in the working checkout (``runs/rebuild_1_2.rst``): the partition's on
+the tree of commit f14f455 with the top bench of e5d84ac, which the
+partition does not read; the top's on the tree of commit 5ea0280, the last
+commit that changes the flow. Later commits change documents and records
+only. No
+release run of one ``make signoff`` on a clean clone has been made for 1.2.
+
+What changed
+~~~~~~~~~~~~
 
 - ``apb_slave``: the held request (address, direction, write data) has no
   reset. ``presetn`` alone cleared it while ``control_regs`` could still take
@@ -28,11 +41,71 @@ the top on it is signed off yet.
   30 ns and 130 ns after ``rst_n`` falls; ``make bench-skew`` runs the sweeps
   with a skewed reset tree bound in. The sign-off's ``faults`` check plants
   the three old resets, and each is caught.
-- The partition, unchanged in RTL and layout, is signed off again on the new
-  constraints (``runs/rebuild_1_2.rst``): SIGNOFF PASS, 29 checks passed,
-  ``lock`` among them, ``shift`` setup +18.462 ns from ``scan_en``.
+- Flow of the top: global routing repairs setup, slew and capacitance only,
+  and leaves hold to the ECO on extracted parasitics (the hold repair there
+  stopped twice in OpenROAD on the new netlist). A fourth ECO pass
+  (``make eco4-top``, ``flow/rxfe_top/closing_edits.tcl``) sizes five cells
+  of the GSM power meter's carry chain one size up and moves one ``tck``
+  clock pin to the leaf of its first stage.
 - Specification and interface: seven places where a reader had to guess are
   stated, among them the extra ``pclk`` cycle of back-to-back APB transfers.
+
+Signed off
+~~~~~~~~~~
+
+- ``rxfe_antenna``: SIGNOFF PASS, 29 checks passed, ``lock`` among them
+  (0 of 276 locked files changed). Its routed and final databases are bit
+  for bit 1.1's; ``shift`` setup +18.462 ns, from ``scan_en``; the other
+  figures as 1.1: setup +0.044 ns at slow, hold +0.034 ns at fast, 53,858
+  cells at 63.5%, 27.63 mW, drop 0.061%, 0 DRC markers, LVS clean.
+- ``rxfe_top`` as released, after the supply-tap ECO
+  (``signoff/rxfe_top_eco.toml``): SIGNOFF PASS, 32 checks passed, with the
+  kit's extra DRC rules; ``lock`` passed (0 of 276 locked files changed),
+  ``faults`` 3 of 3, ``frozen`` 19 of 19 against the flow's final database
+  with 0 cells added, removed, resized or moved.
+- Top timing: setup +0.072 ns at slow in ``func`` and ``mbist`` (GSM power
+  accumulators), hold +0.039 ns at fast; ``shift`` setup +5.130 ns and hold
+  +0.039 ns; clock pin slew at most 118 ps; ``clk`` insertion 4.416 /
+  2.834 / 1.969 ns at slow / typical / fast with a port skew of 0.425 /
+  0.263 / 0.178 ns (at most 0.5).
+- Top power 119.5 mW at the workload; drop 0.922% on ``VDD`` and 0.849% on
+  ``VSS`` fed at the fifteen pin shapes (at most 1.0%). DRC 0 markers with
+  the main and extra rules (3,311 s); LVS clean with the partitions as black
+  boxes on the strength of the partition's run.
+- Benches and models: bench 17 of 17, gate-level 24 of 24, coverage 99.3% of
+  lines and 99.0% of branches, mutants 28 of 30 and 18 of 20.
+
+- Own checks, all passing on the released databases (``make -j 1
+  own-checks`` after the top's run): both floorplan checks and their broken
+  copies, scan shift (8 partition chains, 38 top chains), four-state reset,
+  flat timing in every mode at slow and fast (setup +0.072 ns, hold
+  +0.010 ns, every loaded net annotated), IR drop and current density at
+  1.25 times peak power (1.227% on ``VDD`` and 1.144% on ``VSS`` over both
+  levels against 2%, worst wire a Metal1 rail of the top at 81.7% of 70% of
+  its limit), and BIST through the TAP on the routed netlists (all fail bits
+  0; one faulted SRAM read exactly its bit). ``make handoff`` passed and
+  ``make handoff-bad`` caught its four broken LEFs.
+
+Open
+~~~~
+
+- No clean-clone release run of 1.2 (about five hours): the figures come
+  from the working checkout's rebuild. Its partition started from an empty
+  ``build/``; its top was rebuilt from synthesis in the same build folder,
+  and two earlier attempts stopped at global routing before the flow change
+  above.
+- Top margins: setup +0.072 ns at slow, ``clk`` port skew 0.425 ns of 0.5,
+  flat hold +0.010 ns at fast (output ``lte_tdata[54]``), the worst top
+  Metal1 rail at 81.7% of its current bar.
+- Partition clock insertion: the partitions' registers see ``clk`` at means
+  0.660 ns apart at slow (1.1: 0.251 ns). The tree reaches two partition
+  pins 0.65 ns before the other two, and the balancing only cuts delay
+  chains. Every path across the partitions' edges passes.
+- The reset skew of the held words can be shown only by ``make
+  bench-skew``, outside the sign-off bench (``tb/README.rst``).
+- As in 1.1: tap geometry (finding 15), all fifteen pin shapes fed (finding
+  16), current limits at 105 C (finding 19), no metal fill, and the known
+  weaknesses of 1.0 below.
 
 Release 1.1
 -----------

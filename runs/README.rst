@@ -298,10 +298,34 @@ corner. Overflow and DRC are given once routing exists.
      - not routed
      - not changed; rebuild_1_2.rst
    * - rebuild after 1.1, top attempt 3 (hold left to the ECO at global routing)
-     - GDS after three ECO passes and the supply-tap ECO; sign-off run without a verdict (landed during DRC): slack and clocks fail, 22 other checks pass
+     - GDS after three ECO passes and the supply-tap ECO; first sign-off run, without a verdict (landed during DRC): slack and clocks fail, 22 other checks pass
      - -0.105 (sign-off, ``func`` and ``mbist``, GSM power accumulators, 11 endpoints); ``shift`` met
      - -0.606
      - met at every corner
      - 0
      - 0 router violations; DRC and LVS not finished; clock pin slew 253.84 ps at typical on one ``tck`` pin
      - not judged; rebuild_1_2.rst
+   * - rebuild for 1.2, top: fourth ECO pass, first try (``energy_select[1]``'s clock two tree levels up, one ``tck`` pin to another leaf; not committed)
+     - routed, ECO's own extraction
+     - -0.043 (three other ``energy_select`` bits, the tap's wire delayed their subtree)
+     - -0.1
+     - +0.039
+     - 0
+     - 0 router violations
+     - not judged; rebuild_1_2.rst
+   * - rebuild for 1.2, top: fourth ECO pass (``make eco4-top``, closing edits: five cells sized up, one ``tck`` pin moved), 6 threads
+     - routed, ECO's own extraction; final, GDS and supply-tap ECO after it
+     - +0.072
+     - 0
+     - +0.039
+     - 0
+     - 0 router violations, 21 nets routed again
+     - not judged; rebuild_1_2.rst
+   * - rebuild for 1.2, released top: whole sign-off run (``signoff run signoff/rxfe_top_eco.toml --record``, -j 11), then ``make -j 1 own-checks``, ``make handoff`` and ``handoff-bad``
+     - SIGNOFF PASS (32 passed, ``lock`` and ``faults`` among them); every own check passes (flat setup +0.072, hold +0.010 at fast; irem-top 1.227% / 1.144%, worst rail 81.7%); hand-off 0 failed, four broken LEFs caught
+     - +0.072 (``func`` and ``mbist``); ``shift`` +5.130
+     - 0
+     - +0.039
+     - 0
+     - 0 (main and extra rules, 3,311 s); LVS clean; 0 antenna nets; frozen 19 of 19; clock pin slew at most 118 ps
+     - 380,750; rebuild_1_2.rst

@@ -115,8 +115,8 @@ little hold at fast (``lte_tdata`` among them), routed 150 nets again and left s
 -0.105 ns. The final stage, the GDS and the supply-tap ECO then ran (flow done
 at 17:46 UTC; ECO passes 3,330 s, 954 s and 480 s).
 
-Sign-off of the rebuilt top
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+First sign-off run
+~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/rxfe_top_eco.toml -j 12`` started at 17:47 UTC on the
 supply-tap ECO's database, without ``--record``. The session had to land
@@ -135,8 +135,140 @@ no verdict. Its checks that had ended::
             (and the same in shift and mbist)
 
 ``shift``, which now times ``scan_en`` at every scan flop of the three
-clocks and at the partitions, passes at every corner, and so do hold and
-every other slack item. Two misses remain for the next pass: the GSM power
-accumulators' setup, as in 1.0 and 1.1 the top's critical paths (there
-+0.013 ns), and one ``tck`` clock pin whose slew is over the limit at the
-typical corner.
+clocks and at the partitions, passed at every corner, and so did hold and
+every other slack item. Two misses were left: the GSM power accumulators'
+setup, as in 1.0 and 1.1 the top's critical paths (there +0.013 ns), and one
+``tck`` clock pin whose slew was over the limit at the typical corner.
+
+Fourth ECO pass
+~~~~~~~~~~~~~~~
+
+The next session read both misses in OpenSTA sessions of our own on the
+sign-off's layout and parasitics (the same figures to the picosecond as the
+sign-off's reports):
+
+- Setup: every endpoint under 0.05 ns started at a flop of
+  ``u_gsm_merge.u_power.energy_select``, the worst at ``energy_select[1]``.
+  The sums' flops sit behind clock gates on the partitions' branch of the
+  tree, 0.44 ns earlier at slow than the launching flop on the worst path.
+  Their hold at fast is as low as +0.065 ns on the scan paths into them, so
+  delaying their clock would have needed hold cells on their ``SCD`` pins.
+  243 of the 245 worst paths shared one chain of 18 cells, the selected
+  energy's carry chain ahead of the fan-out to the twelve sums, mostly of
+  the smallest NAND2 and NAND3 cells.
+- Clock slew: ``u_tap_user_register.u_acknowledge_sync.q`` stood with the
+  TAP user register at x = 2,055 um, while the five other sinks of its
+  ``tck`` leaf stood at x = 74 to 133 um. The first ECO pass had moved the
+  leaf's driver to the centre of its six sinks (x = 431 um), so the pin was
+  fed over 1.6 mm: 313 ps of slew at slow. The leaf that clocks the flop's
+  first stage, 10 um away, has four sinks there.
+
+A first try (a script of the same kind, not committed)
+moved ``energy_select[1]``'s clock pin two levels up the register tree (the
+input net of ``clkbuf_3_6_1_clk_regs``) and the ``tck`` pin to the other
+leaf. Its pass read -0.004 ns on the estimate and -0.043 ns after routing:
+``energy_select[1]`` gained 0.22 ns (+0.114 ns), but the tap's new wire on
+that net delayed the subtree below it by about 0.04 ns, and
+``energy_select[11]``, ``[6]`` and ``[4]``, at +0.020, +0.017 and -0.004 ns
+before, took over at -0.043, -0.042 and -0.028 ns.
+
+A greedy trial in OpenSTA on the third pass's database and extraction then
+sized one cell at a time one size up on the worst path and kept the best.
+It chose ``fanout2275`` (``buf_4`` to ``buf_8``) and ``_15448_``,
+``_15469_``, ``_15471_`` and ``_15693_`` (``nand2_1`` to ``nand2_2``) of
+the chain: setup at slow went from -0.105 to +0.097 ns, where the path from
+``gsm_tdata[6]`` to ``square_i[30]`` takes over, and hold at fast stayed
++0.039 ns (each of the five cells has 0.39 ns of hold or more). These five
+sizes and the ``tck`` pin move are ``flow/rxfe_top/closing_edits.tcl``,
+which ``make eco4-top`` (commit 5ea0280) runs as a fourth ECO pass from the
+third pass's database (``5_7_eco.odb``). Its log (``5_8_eco.log``)::
+
+    before, slow: setup wns -0.105 tns -0.6, hold wns 0.113 on 0 endpoints
+    before, fast: setup wns 3.087 tns 0.0, hold wns 0.039 on 0 endpoints
+    after the clock edits, slow: setup wns 0.097 tns 0.0, hold wns 0.113 on 0 endpoints
+    [INFO RSZ-0098] No setup violations found
+    [INFO FLW-0972] 21 nets routed again
+    after, slow: setup wns 0.072 tns 0.0, hold wns 0.113 on 0 endpoints
+    after, fast: setup wns 3.087 tns 0.0, hold wns 0.039 on 0 endpoints
+
+The 21 nets routed to 0 violations; the pass took 489 s. The final stage,
+the GDS and the supply-tap ECO ran again on its result (final 97 s, GDS
+20 s).
+
+Sign-off of the rebuilt top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rxfe_top_eco.toml -j 11 --record --out
+build/signoff/rxfe_top_eco``, 19:17 to 20:22 UTC on 2026-12-25, on the
+supply-tap ECO's database (DRC with the kit's main and extra rules,
+3,311 s)::
+
+    SIGNOFF PASS rxfe_top_eco: 32 passed; not applicable: rebuilt, record
+      lock files: pass, 0 of 276 locked files are missing or changed
+      setup/func/slow_1p08V_125C pass 0.072343 ns (at least 0), u_gsm_merge.u_power.energy_select[4]$_DFF_PN0_/Q
+        to u_gsm_merge.u_power.g_accumulator[1].entry_sum[48]$_DFF_PN0_/D
+      hold/func/fast_1p32V_m40C pass 0.038653 ns (at least 0), u_lte_interleave.lte_tdata[117]$_DFF_PN0_/Q
+        to u_lte_interleave.g_lane[3].middle_word[3]$_DFF_PN0_/SCD
+      slew/func/typ_1p20V_25C pass 118.22 ps (at most 150), u_lte_interleave.near_last[1]$_DFF_PN0_/CLK; 0 of 2803 pins over
+      port_skew/func/slow_1p08V_125C/clk pass 0.42495 ns (at most 0.5)
+
+Its other figures: setup +2.147 ns at typical and +3.086 ns at fast; hold
++0.097 ns at typical and +0.113 ns at slow; ``shift`` setup +5.130 ns at
+slow (``rst_n`` to the partitions), hold as ``func``. ``clk`` insertion
+4.416 / 2.834 / 1.969 ns at slow / typical / fast, port skew 0.425 /
+0.263 / 0.178 ns (at most 0.5). Power 119.5 mW at the workload; drop
+0.922% on ``VDD`` and 0.849% on ``VSS`` (at most 1.0%) fed at the fifteen
+pin shapes. DRC 0 markers, LVS clean (122,179 instances, 19,338 nets), 0
+antenna nets. ``frozen`` 19 of 19 and the goals (0 cells added, removed,
+resized or moved by the supply-tap ECO, 2 nets rerouted). Crossings 12 of
+12, bench 17 of 17, gatesim 24 of 24 on the synthesized and the final
+netlist, coverage 99.3% of lines and 99.0% of branches, mutants 28 of 30 and
+18 of 20, ``faults`` 3 of 3 (each planted old reset caught). The run wrote
+its figures to ``runs/signoff.csv``.
+
+Against release 1.1: setup +0.072 ns for +0.013 ns, hold +0.039 ns for
++0.051 ns, timed endpoints 30,117 for 27,578 (``scan_en`` in ``shift``),
+exceptions 11 for 12, cell area 380,750 for 385,074 um2, power 119.5 for
+120.5 mW, drop 0.922% / 0.849% for 0.908% / 0.851%. ``clk`` insertion at
+slow fell from 4.587 to 4.416 ns and its port skew rose from 0.374 to
+0.425 ns.
+
+Own checks and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j 1 own-checks`` ran twice after the sign-off run. The first,
+started beside it, stopped at ``irem-top`` because the run's
+``report.json`` (the workload power) did not exist yet; the checks before
+it had passed. The second, 20:22 to 21:10 UTC, passed whole:
+
+- ``check-floorplan`` and its broken copy, ``check-floorplan-top`` (the ten
+  supply pins at the edge, strip 21.1% used) and its four broken copies,
+  each failing as planted;
+- ``scan-sim-antenna`` (8 chains of 873 flops) and ``scan-sim-top`` (38
+  chains, 30,739 of 30,739 scan flops on them), 9 and 39 passed;
+- ``fourstate`` at both levels;
+- ``flat-timing`` in every mode at slow and fast, every loaded net
+  annotated: ``func`` setup +0.072 ns at slow, hold +0.010 ns at fast (the
+  output ``lte_tdata[54]``); ``clk`` insertion means 4.416 ns at the top's
+  registers and 4.266 to 4.926 ns in the partitions at slow, a spread of
+  the level means of 0.660 ns (1.1: 0.251 ns);
+- ``irem-antenna`` (0.057% and 0.077%, worst wire 22.1%) and ``irem-top``
+  at 1.25 times the 119.48 mW of the workload: drop 1.170% on ``VDD`` and
+  1.067% on ``VSS`` in the top's grid (at most 1.25%), 1.227% and 1.144%
+  with the partition's (at most 2%); worst wire a 0.44 um Metal1 ``VSS``
+  rail in the north corridor at (3544.79, 1428.84), at 81.7% of its 70%
+  bar (1.1: 66.2%); TopMetal2 at most 25.7%;
+- ``bist-gate``: BIST through the TAP on the routed netlists, all fail
+  bits 0, and exactly bit 7 with ``u_ant2``'s odd 64x64 output stuck;
+  2 passed.
+
+``make handoff`` built and checked the views of both levels (0 failed), and
+``make handoff-bad`` caught its four broken LEFs. ``make image-top`` drew
+``doc/img/rxfe_top_routed.png`` from the released database again.
+
+The partition insertion spread comes from the tree, not the ECO: the first
+ECO pass read the partitions' ``clk`` pins at 2.044, 2.119, 2.733 and
+2.760 ns (slow, after its cuts), and the balancing script only cuts delay
+chains, of which the two later pins had none left. Every path across the
+partitions' edges passes in the sign-off and in flat timing; the spread is
+listed as a weakness in the release notes.

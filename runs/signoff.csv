@@ -30,16 +30,16 @@ rxfe_top,timed_endpoints,27578
 rxfe_top,wire_length_um,2.39453e+06
 rxfe_top_eco,bench_grid_cycles_per_sample,13.9881
 rxfe_top_eco,bench_iq_cycles_per_sample,7.6497
-rxfe_top_eco,cell_area_um2,385074
+rxfe_top_eco,cell_area_um2,380750
 rxfe_top_eco,core_area_um2,9.8457e+06
 rxfe_top_eco,die_area_um2,1.08832e+07
-rxfe_top_eco,excepted_endpoints,6012
-rxfe_top_eco,exceptions,12
-rxfe_top_eco,hold_slack_ns,0.050758
+rxfe_top_eco,excepted_endpoints,5920
+rxfe_top_eco,exceptions,11
+rxfe_top_eco,hold_slack_ns,0.038632
 rxfe_top_eco,max_delays_ns,8.5
 rxfe_top_eco,period_ns,8.51
-rxfe_top_eco,power_mw,120.465
-rxfe_top_eco,setup_slack_ns,0.013003
-rxfe_top_eco,synth_cells,13383
-rxfe_top_eco,timed_endpoints,27578
-rxfe_top_eco,wire_length_um,2.39453e+06
+rxfe_top_eco,power_mw,119.476
+rxfe_top_eco,setup_slack_ns,0.072343
+rxfe_top_eco,synth_cells,13481
+rxfe_top_eco,timed_endpoints,30117
+rxfe_top_eco,wire_length_um,2.35636e+06

@@ -1,4 +1,4 @@
-# Top as the flow builds it (release 1.0): sign-off configuration
+# Top as the flow builds it, before the supply-tap ECO: sign-off configuration
 include = ["signoff/rxfe_top.limits.toml", "signoff/rxfe_top_common.toml"]
 
 [files]

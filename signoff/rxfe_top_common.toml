@@ -1,4 +1,4 @@
-# Top: the part of the sign-off configuration that the 1.0 top and the
+# Top: the part of the sign-off configuration that the flow's top and the
 # released top after its supply-tap ECO share
 
 design = "designs/rxfe_top.json"
