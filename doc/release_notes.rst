@@ -94,6 +94,9 @@ Open
   ``build/``; its top was rebuilt from synthesis in the same build folder,
   and two earlier attempts stopped at global routing before the flow change
   above.
+- The closing edits name cells and nets of this rebuild. A rebuild whose
+  flow names them otherwise stops in the fourth ECO pass (FLW-0953,
+  FLW-0954) rather than going on without them.
 - Top margins: setup +0.072 ns at slow, ``clk`` port skew 0.425 ns of 0.5,
   flat hold +0.010 ns at fast (output ``lte_tdata[54]``), the worst top
   Metal1 rail at 81.7% of its current bar.

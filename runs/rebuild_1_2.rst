@@ -266,6 +266,16 @@ it had passed. The second, 20:22 to 21:10 UTC, passed whole:
 ``make handoff-bad`` caught its four broken LEFs. ``make image-top`` drew
 ``doc/img/rxfe_top_routed.png`` from the released database again.
 
+``make density-top`` (4 threads, 20:57 to 21:32 UTC) on the new hand-off
+layout fails, as it must without fill, on the same 12 minimum-density rules
+as 1.1 and passes every maximum-density and slit rule::
+
+    DENSITY FAIL rxfe_top: 37 rules, 12 with markers (AFil.g, M1.j, M2.j, M3.j, M4.j, M5.j, M1Fil.h,
+      M2Fil.h, M3Fil.h, M4Fil.h, M5Fil.h, TM1.c)
+
+Against 1.1, Metal1 reads 24.4% for 24.5% and Metal3 13.3% for 13.4%; the
+lowest windows moved by 0.1 point on Metal3 and Metal5.
+
 The partition insertion spread comes from the tree, not the ECO: the first
 ECO pass read the partitions' ``clk`` pins at 2.044, 2.119, 2.733 and
 2.760 ns (slow, after its cuts), and the balancing script only cuts delay
