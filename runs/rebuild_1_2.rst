@@ -282,3 +282,38 @@ ECO pass read the partitions' ``clk`` pins at 2.044, 2.119, 2.733 and
 chains, of which the two later pins had none left. Every path across the
 partitions' edges passes in the sign-off and in flat timing; the spread is
 listed as a weakness in the release notes.
+
+Feed currents and one feed point left out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make irem-bad-feed`` (22:51 to 22:52 UTC, on the tree of 756bd57) ran the
+top's drop and current check on the same database (sha256 5bcf1569...) and
+power as ``irem-top``, without the ``VDD`` feed point at (3574.34, 1519).
+It fails, as it must::
+
+    Rail    Drop (mV)      (%)  Limit (%)  Result  Worst pin
+    VDD        17.559    1.463       1.25  FAIL    clkbuf_2_1_1_clk/VDD (3570.0000, 804.6320)
+    VSS        12.806    1.067       1.25  PASS    u_ant0/VSS (914.2800, 839.2010)
+    Metal1     VDD         0.6202         0.3080  201.4%  FAIL    (3543.02, 1425.06), 0.44 um wide
+    IR EM FAIL rxfe_top: VDD drop; Metal1 current
+
+With every feed point, ``irem-top`` read 14.037 mV on ``VDD``. On 1.1's
+database the same bad input read 17.32 mV and 225.5% (``runs/ir_em.rst``).
+
+The current that enters the grid at each pin shape was read from
+``irem-top``'s solution: for each shape, the sum of the currents in the
+wire pieces of ``VDD.current.csv`` or ``VSS.current.csv`` that meet one of
+the solver's source nodes under it (the ``V`` lines of ``VDD.sp`` and
+``VSS.sp``), pieces between two source nodes left out. The sums per rail
+are 124.46 mA on ``VDD`` and 124.44 mA on ``VSS``, the rail current at 1.25
+times the 119.48 mW.
+
+====  ==================================================  ==============================
+Rail  North shapes, west to east (mA)                     South shapes, west to east (mA)
+====  ==================================================  ==============================
+VDD   0.07, 10.58, 4.19, 28.77, 10.56, 0.07               35.57, 34.66
+VSS   8.76, 32.89, 12.88                                  15.39, 18.21, 19.00, 17.31
+====  ==================================================  ==============================
+
+The largest, 35.57 mA on the south ``VDD`` shape at x = 1790 um, compares
+with 35.85 mA on 1.1's database (``runs/eco.rst``).
